@@ -140,10 +140,19 @@ module amm_window_state (
   // A release always finds its slot at the head, because the release engine
   // keeps at most one release of a window queued or in flight and only
   // releases remove heads. The check is an assertion and not logic in the loop.
+  // It is armed once a reset has been seen: before the first reset the registers
+  // hold their power-up contents, and the top's gate-level simulations start the
+  // slices from random or all-ones contents, in which rst_n and release_op can both
+  // read 1 at the first edge. Synthesis leaves the check and its flag out.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n && release_op)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (reset_seen && rst_n && release_op)
       assert (queued && head == slot);
   end
+`endif
 
   // order rules 2 to 6
   assign atomic_wait = is_atomic & (tracker_hit | !entry_ok);

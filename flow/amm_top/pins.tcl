@@ -63,9 +63,17 @@ proc channel_pins {name width} {
 
 # Place ingress and dispatch in the strips either side of the monitor keep-out, each dispatch channel next to
 # the ingress port of its number, ports 0 and 1 west and 2 and 3 east.
+# The strips stop 1.5 um short of the keep-out: in run R-3 the pins on its edges (x = 212.6 and 252.6 um)
+# left four spacing markers between their wires and the keep-out's routing obstruction on M2 to M5.
 set south_layers {M3 M5 M7}
+set keepout_margin 1.5
 foreach {strip ports} {strip_west {0 1} strip_east {2 3}} {
   lassign [dict get $plan $strip] from to
+  if {$strip eq "strip_west"} {
+    set to [expr {$to - $keepout_margin}]
+  } else {
+    set from [expr {$from + $keepout_margin}]
+  }
   set quarter [expr {($to - $from) / 4}]
   set at $from
   foreach port $ports {
