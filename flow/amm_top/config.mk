@@ -84,6 +84,12 @@ export AMM_TIMING_SDC = $(PROJECT_ROOT)/constraints/amm_top.func.sdc
 # buffers alone, the first tree stage stopped after 13,143 hold buffers (RSZ-0060); with the delay cells
 # and the other small cells freed it needed 866 (run R-2).
 export AMM_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+# The top's 449 ungated registers are sparse along the spine, and the builder's own clustering left leaf
+# nets up to 128 um wide. In R-3 the two registers at the far ends of such leaves had 257 ps of clock slew and
+# missed hold by up to 60 ps at FF. In a trial tree on R-5's placement, leaves of at most ten sinks within
+# 20 um took every leaf of that tree under 60 um of half-perimeter (four stock leaves were 73 to 117 um).
+# Leaves of the gated spine trees up to 142 um wide remained with either setting.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter 20 -sink_clustering_size 10
 
 # Global route
 # Clock nets above the leaf level route on the trunk layers only, and legalization after repair may move a
