@@ -16,7 +16,11 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+
+# Stack the M5 to M8 vias as one column of seven cuts a layer at 78 nm pitch. pdngen's default, two
+# columns of 24 cuts 34 nm apart, broke V6 spacing (45 nm) 27,620 times and left M6 pads 1.572 um tall
+# against the 640 nm maximum width of M6, 421 times (sign-off DRC of R-3). Seven rows give 0.522 um pads.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 
 # Space the M8 to M9 cuts wider than pdngen's default, which breaks the deck's via spacing there
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
