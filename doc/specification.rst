@@ -834,6 +834,17 @@ Slice die          98.82 x 135             Core 97.74 x 133.92 at 0.54 um inset
 Top die            503.7 x 386.6           Core 501.6 x 384.5, from the slice by the same rule
 =================  ======================  ============================
 
+The slice routed on that outline (run R-4) holds 7,080.4 um2, 54.09% of its core, since its cells grew
+again with the new placement. At that area, 53% needs a core of 13,359 um2, which at the same height is
+99.792 um (1,848 sites) wide:
+
+=================  ======================  ============================
+Item               Size (um)               Note
+=================  ======================  ============================
+Slice die          100.872 x 135           Core 99.792 x 133.92, 52.98% at R-4's area
+Top die            511.92 x 393.12         From the slice by the same rule
+=================  ======================  ============================
+
 Slice layout
 ------------
 

@@ -162,5 +162,60 @@ session had shown. The hold misses are scan inputs at the fast corner. Every gat
 1 ns on an assertion inside the slice, which the top's gate-level simulation models from its RTL. Its
 cause is not yet traced. One dispatch-channel register's clock pin is at 253.7 ps, and the routing misses
 are the router's four markers at the south pins. The drc check was still running when
-this record was written, and the run's verdict is not in it. The own checks on the routed top (flat
-timing, scan shift, clock checks, channels and the IR split) have not run.
+the session that made the run ended, and the run has no verdict of its own.
+
+Completion of the sign-off run
+------------------------------
+
+The checks that the first run did not finish were run again on the same routed top, each with its own
+output folder:
+
+* ``signoff run signoff/amm_top.toml --only gatesim -j 3``, after the slice's window-state assertion was
+  armed only once a reset has been seen (commit 78c3721). The assertion had fired at the first clock edge
+  because the gate-level runs start the slices from random or all-ones register contents, in which the
+  slice's ``rst_n`` and ``release_op`` can both read 1 before any reset. All 22 runs passed, and the only
+  failing item was the pending row for gatesim, which was then removed. The slice's synthesized netlist
+  with the change equals R-4's apart from the source-line attributes (``make slice-synth`` in a scratch
+  folder, compared by ``diff`` with those lines left out).
+* ``signoff run signoff/amm_top.toml --only ir -j 3``: passed, 1.227% static drop at the top.
+* ``signoff run signoff/amm_top.toml --only drc -j 4`` (7,103 s): failed, 3 of 5 items passed. The deck
+  ran on 339 of the die's 1,692 windows::
+
+      fail rule/M6.W.2: 421 of 'Max. vertical width of M6 : 640nm' at (275.05, 139.86) ... and 418 more
+      fail rule/V6.S.1-2-3: 27620 of 'Min. spacing between V6 : 45nm' at (274.89, 144.53) ... and 27617 more
+
+  Both come from the power grid's M5 to M8 via stacks, which pdngen built as two columns of 24 cuts 34 nm
+  apart, with M6 pads 0.12 x 1.572 um (read from the floorplan database's via parameters). The grid now
+  stacks one column of seven cuts at 78 nm pitch, which gives V6 spacing of 46 nm and M6 pads 0.522 um
+  tall in a scratch pdngen run on the same floorplan (commit 330ed2c). No routed top has that grid yet.
+
+With these three runs every check of ``signoff run`` has run once on the R-3 layout.
+
+Own checks on the routed top
+----------------------------
+
+Run by ``make`` on the R-3 databases and the sign-off run's netlists and parasitics, with the first routed
+slice's (R-1) sign-off outputs for the slices:
+
+=========================  ==========================================================  ========
+Check                      Result                                                      Verdict
+=========================  ==========================================================  ========
+flat timing, func, SS      setup -124.2 ps, hold -16.1 ps                              fail
+flat timing, func, FF      hold -59.9 ps                                               fail
+flat timing, shift, SS     setup met, hold -16.1 ps                                    fail
+flat timing, shift, FF     hold -59.9 ps                                               fail
+clock slew, 40 ps          2,192 pins over at SS, 206 at FF (both modes), worst 257.1  fail
+clock trunk layers         311 segments off M6 and M7, longest 52.5 um of M4           fail
+scan shift                 37 chains pass (lengths 57 to 2,251)                        pass
+channels                   11.88 um between every pair of slices                       pass
+SLVT share                 8.72% (5,305 of 60,825 cells)                               pass
+IR split                   slice 0.70% (R-1) + top 1.23%; with R-4's slice 0.32%       fail
+=========================  ==========================================================  ========
+
+The worst flat setup path is the sign-off run's, ``u_request_xbar.req_valid[0]`` to a spine clock gate's
+enable. The worst hold paths end at ``u_dispatch_xbar.gen_channel[1].valid_q`` and
+``u_request_xbar.gen_slice[5].priority_port[1]``, the two registers with the worst clock slew. Both are at
+the far ends of leaf nets of the register tree that span about 96 um (ten registers from x = 145 to
+241 um on one BUFx24). The top's tree now keeps register leaves within 20 um and ten sinks (commit 4506e6f).
+The IR split fails on the first routed slice's 0.70%. The slice of R-4 reads 0.32%, which with the top's
+1.23% passes (``check_targets.py ir-split`` on R-4's report).

@@ -7,7 +7,8 @@ slow corner in the functional mode with the long-life derates, 5% OCV and 38 ps 
 Before the clock tree it uses placement parasitics and ideal clocks, and hold is not judged. From the tree
 on it is the flow's own timing in its one mode, except in rows marked sign-off, which give the worst
 slack of ``signoff run`` over every corner and mode. The memories have typical-only views, derated 10%,
-so every slack here is an estimate.
+so every slack here is an estimate. DRC is the detailed router's count of markers, and the sign-off deck's
+count is noted where it differs.
 
 =====  ==========  ===================  ===========  =========  ======  ========  ====  =========================
 Run    Level       Stage                WNS (ps)     TNS (ps)   Hold    Overflow  DRC   Area
@@ -24,11 +25,13 @@ S-1    amm_slice   synthesis, 5 sizes   n/a          n/a        n/a     n/a     
 T-1    amm_top     clock tree, stopped  -3,836       n/a        n/a     n/a       n/a   placed slice views
 R-1    amm_slice   GDS, sign-off        +138.7       0          +8.1    0         0     6,935 um2, 58.76%
 R-2    amm_top     clock tree, failed   -198.5       -30,205    -4.3    n/a       n/a   13,143 hold buffers
-R-3    amm_top     GDS, sign-off run    -122.9       -8,518     -59.9   0         4     5,718 hold buffers, sign-off
+R-3    amm_top     GDS, sign-off run    -122.9       -8,518     -59.9   0         4     sign-off DRC 28,041 (grid)
 R-4    amm_slice   GDS, sign-off        +82.1        0          +7.6    0         0     7,080 um2, 54.09%
+R-5    amm_top     global route, stop   -10.4        n/a        -71.8   0         n/a   scan_en unbuffered
 =====  ==========  ===================  ===========  =========  ======  ========  ====  =========================
 
 Records: `M-1 <m1_protocol_models.rst>`_, `B-1 <b1_latency.rst>`_, `B-2 <b2_reset_gating.rst>`_,
 `X-1 <x1_mutants.rst>`_, `P-1 <p1_slice_placement.rst>`_, `P-2 to P-4 <p2_top_placement.rst>`_,
 `S-1 <s1_tracker_entries.rst>`_, `T-1 <t1_top_tree_trial.rst>`_, `R-1 <r1_slice_routed.rst>`_,
-`R-2 <r2_top_tree.rst>`_, `R-3 <r3_top_routed.rst>`_, `R-4 <r4_slice_outline.rst>`_.
+`R-2 <r2_top_tree.rst>`_, `R-3 <r3_top_routed.rst>`_, `R-4 <r4_slice_outline.rst>`_,
+`R-5 <r5_top_stopped.rst>`_.

@@ -12,9 +12,9 @@ as two levels: `amm_slice`, hardened once and placed eight times, and `amm_top`.
 
 The design is **not signed off**. The slice is routed to GDS on its 53% outline and has had its whole
 sign-off run (R-4). Setup, hold, IR drop, DRC and LVS pass there, and data slew on scan-enable nets is
-open. The top is routed to GDS on the first routed slice's views (R-3), with repair after global
-routing skipped, and its sign-off run shows setup, hold, slew and gate-level simulation misses. RTL freeze
-is declared below.
+open. The top is routed to GDS on the first routed slice's views (R-3), with repair after global routing
+skipped. Every sign-off check has run on it: setup, hold, slew, clock slew and skew, four router markers
+and the power grid's via stacks (DRC) are open. RTL freeze is declared below.
 
 ## Targets and results
 
@@ -31,20 +31,28 @@ on typical-only memory views derated 10%, so they are estimates.
 | top placed setup slack, slow corner, derates in | >= -62 ps at placement | +25.1 ps, met | R-3 |
 | top's own cells | about 18,000 | 28,318 synthesized | P-3 |
 | slice utilization | 53% (routed) | 54.09%, missed | R-4 |
-| channels between slices | <= 12 um | 11.88 um, placed top | R-2 |
-| SLVT share | <= 35% of cells | slice 5.70% routed, top 9.11% placed | R-4, R-2 |
+| channels between slices | <= 12 um | 11.88 um, routed top | R-3 |
+| SLVT share | <= 35% of cells | slice 5.70%, top 8.72%, both routed | R-4, R-3 |
 | data slew | <= 60 ps | slice: 28 pins over at SS, worst 146.7 ps, missed | R-4 |
-| clock slew at every clock-tree pin | <= 40 ps | slice: 149 pins over at SS, worst 83.0 ps, missed | R-4 |
-| clock trunks on M5-M6 (slice), M6-M7 (top) | no exceptions | slice: 136 segments off M5-M6, missed | R-4 |
-| static IR drop | 0.5% slice + 1.5% top | slice 0.32%, met; top not run | R-4 |
-| scan shift through every chain | pass | slice: 4 chains pass; top not run | R-4 |
+| clock slew at every clock-tree pin | <= 40 ps | slice: 149 pins over at SS, worst 83.0 ps; top (flat): 2,192 over at SS, worst 257.1 ps; missed | R-4, R-3 |
+| clock trunks on M5-M6 (slice), M6-M7 (top) | no exceptions | slice: 136 segments off M5-M6; top: 311 off M6-M7; missed | R-4, R-3 |
+| static IR drop | 0.5% slice + 1.5% top | slice 0.32%, top 1.23%, met | R-4, R-3 |
+| scan shift through every chain | pass | slice: 4 chains pass; top: 37 chains pass | R-4, R-3 |
 | all modes and corners closed at both levels, hand-off views | exit criteria | slice setup, hold and IR met in every mode and corner, slew limits missed; top setup -122.9 ps (SS), hold -59.9 ps (FF), 2,740 slew misses | R-4, R-3 |
 
 ## RTL freeze
 
 The RTL is frozen at commit 0d2d279 (tracker entries set to 24). Later RTL changes need a reason from a
-report, a review or a failing test. The outline that 53% utilization gives, from the routed slice's area,
-is a slice of 98.82 x 135 um and a die of 503.7 x 386.6 um (specification, *Sizes as built*).
+report, a review or a failing test. Changes since the freeze:
+
+| commit | change | reason |
+|---|---|---|
+| 78c3721 | the window-state assertion is armed once a reset has been seen | the top's gate-level simulation stopped at 1 ns in all 22 runs on power-up register contents (R-3 sign-off run); the synthesized slice netlist is unchanged apart from source-line attributes |
+
+The slice routed on the outline of 98.82 x 135 um (core 97.74 x 133.92 um) holds 7,080.4 um2 of cells and
+memories, 54.09% of its core (R-4). At that area, 53% gives a slice of 100.872 x 135 um (core 99.792 x
+133.92 um, 13,364.1 um2) and a die of 511.92 x 393.12 um (specification, *Sizes as built*). That outline
+has not been run.
 
 ## Layout of the repository
 
@@ -90,15 +98,18 @@ Closed: the specification, interface and review documents; the protocol models; 
 with its testbench (eleven runs), coverage and mutants above their bars at both levels; the slice routed
 to GDS on its 53% outline with its views for each corner, setup, hold and IR drop met at every corner and
 mode, DRC, LVS, routing, equivalence, crossings and gate-level simulation passing (R-4); the top's scan
-chains stitched; the top's placed timing (+25.1 ps, R-3); the top routed to GDS with 4 router markers,
-and its design, equivalence, bench, coverage, grid, macro, power, corner, IR drop and LVS checks passing, with structure
-and crossings passing once the configuration listed the unused completion bits and the register port's
-crossings (R-3).
+chains stitched and all 37 flushed in the scan shift simulation; the top's placed timing; the top routed
+to GDS (R-3), with its design, structure, crossings, equivalence, bench, coverage, gate-level simulation
+(after the slice assertion's fix), grid, macro, power, corner, IR drop, LVS, SDC, exception, RTL and
+mutant checks passing, and channels (11.88 um), SLVT share (8.72%) and IR drop (1.23%) within their
+targets.
 
-Open, each with its figure in [signoff/pending](signoff/pending): the slice's data slew on its scan-enable
-nets, clock slew, clock trunk layers and utilization (R-4); the top's setup, hold and slew after a run
-without repair after global routing, its gate-level simulation, which stops on a slice assertion, and the
-rest of its sign-off run; flat timing, the top's scan shift, clock checks and the IR split; the top's size
-(28,318 cells against about 18,000). The top's next run has flow changes that have not yet run (R-3). The locked
-planned sizes (44,000 and 36,000 cells) are twice the requirement's estimates, and the pending list says
-so.
+Open, each with its figure in [signoff/pending](signoff/pending): the slice's data slew on its
+scan-enable nets, clock slew, clock trunk layers and utilization (R-4); on the routed top (R-3), setup,
+hold and data slew after a run without repair after global routing, clock slew and port skew at two
+registers on overly wide clock leaves, the four router markers at the south pins, the power grid's via
+stacks (DRC), flat timing, clock slew against 40 ps and clock trunk layers; the top's size (28,318 cells
+against about 18,000). Fixes for the pins, the clock leaves, the via stacks and the scan enable's
+buffering are committed and have not yet made a routed top (R-5 was stopped at global routing). The
+locked planned sizes (44,000 and 36,000 cells) are twice the requirement's estimates, and the pending
+list says so.
