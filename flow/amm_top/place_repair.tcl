@@ -7,7 +7,7 @@ unset_case_analysis $scan_enable
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 $scan_enable
-set scan_net [get_nets -of_objects $scan_enable]
+set scan_net [get_nets scan_en]
 set scan_loads [llength [get_pins -of_objects $scan_net -filter "direction == input"]]
 puts "place_repair.tcl: scan_en drives $scan_loads pins after repair"
 if {$scan_loads > 100} {
