@@ -10,7 +10,7 @@
 
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/common/stages.mk
-ORFS_STAGES = synth floorplan globalplace place cts grt route final
+ORFS_STAGES = synth floorplan globalplace place cts grt route eco final
 
 # ORFS steps, the setting group and the result of each stage
 orfs_steps.synth = do-yosys-canonicalize do-yosys
@@ -20,6 +20,7 @@ orfs_steps.place = do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sd
 orfs_steps.cts = do-4_1_cts do-4_cts
 orfs_steps.grt = do-5_1_grt
 orfs_steps.route = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+orfs_steps.eco = do-eco
 orfs_steps.final = do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 orfs_group.synth = synth
 orfs_group.floorplan = floorplan
@@ -28,6 +29,7 @@ orfs_group.place = place
 orfs_group.cts = cts
 orfs_group.grt = grt
 orfs_group.route = route
+orfs_group.eco = route
 orfs_group.final = final
 orfs_result.synth = 1_2_yosys.v
 orfs_result.floorplan = 2_floorplan.odb
@@ -36,6 +38,7 @@ orfs_result.place = 3_place.odb
 orfs_result.cts = 4_cts.odb
 orfs_result.grt = 5_1_grt.odb
 orfs_result.route = 5_route.odb
+orfs_result.eco = 5_route.odb
 orfs_result.final = 6_final.gds
 orfs_before.floorplan = synth
 orfs_before.globalplace = floorplan
@@ -43,7 +46,8 @@ orfs_before.place = globalplace
 orfs_before.cts = place
 orfs_before.grt = cts
 orfs_before.route = grt
-orfs_before.final = route
+orfs_before.eco = route
+orfs_before.final = eco
 orfs_tool.synth = yosys -V
 orfs_tool.floorplan = openroad -version
 orfs_tool.globalplace = openroad -version
@@ -51,10 +55,14 @@ orfs_tool.place = openroad -version
 orfs_tool.cts = openroad -version
 orfs_tool.grt = openroad -version
 orfs_tool.route = openroad -version
+orfs_tool.eco = openroad -version
 orfs_tool.final = openroad -version
 
 # The constraints are read when the netlist becomes a database, at the start of the floorplan stage
 orfs_skip.synth = SDC_FILE
+
+# Scripts that a stage runs beyond those its settings name
+orfs_files.eco = flow/common/eco.tcl
 
 # $(1) level, $(2) stage
 define orfs_stage
@@ -63,7 +71,7 @@ $(1)_STAMPS = $$($(1)_WORK)/stamps
 $$($(1)_STAMPS)/$(2).inputs: FORCE $$(if $$(orfs_before.$(2)),$$($(1)_STAMPS)/$$(orfs_before.$(2)).inputs)
 	@mkdir -p $$(@D)
 	@$$(PYTHON) flow/common/stage_inputs.py --stage $$(orfs_group.$(2)) --config $$($(1)_CONFIG) \
-	    --skip $$(orfs_skip.$(2)) --file $$($(1)_FILES.$(2)) --tool "$$(orfs_tool.$(2))" \
+	    --skip $$(orfs_skip.$(2)) --file $$($(1)_FILES.$(2)) $$(orfs_files.$(2)) --tool "$$(orfs_tool.$(2))" \
 	    $$(if $$(orfs_before.$(2)),--previous $$($(1)_STAMPS)/$$(orfs_before.$(2)).inputs) \
 	    -- $$($(1)_ORFS_ARGS) > $$@.new
 	@if cmp -s $$@.new $$@ && [ -f $$($(1)_RESULTS)/$$(orfs_result.$(2)) ]; then \

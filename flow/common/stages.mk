@@ -50,3 +50,14 @@ VIEW_LIBS.typical = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 do-view:
 	VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEW_SPEF) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(VIEW_CORNER) VIEW_LIB_FILES="$(VIEW_LIBS.$(VIEW_CORNER))" \
 	    $(OPENROAD_CMD) -no_splash $(VIEW_SCRIPT)
+
+# Repair the routed database by script (flow/common/eco.tcl), in two sessions: one extracts the routed
+# database and the other repairs it on that extraction. It reads the route stage's database ahead of its
+# copy and writes 5_route.odb and 5_route.sdc, which the final stage reads.
+.PHONY: do-eco
+do-eco:
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR) $(OBJECTS_DIR)
+	set -o pipefail; for step in extract repair; do \
+	    ECO_STEP=$$step $(TIME_CMD) $(OPENROAD_CMD) -no_splash flow/common/eco.tcl \
+	        -metrics $(LOG_DIR)/5_4_eco_$$step.json 2>&1 | tee $(LOG_DIR)/5_4_eco_$$step.log || exit 1; \
+	done

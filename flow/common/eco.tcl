@@ -1,0 +1,205 @@
+# Routed database ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# Start from the route stage's database ahead of its copy to 5_route.odb, and with the constraints that the
+# copy came from, so that a rerun starts from the same database and never repairs twice.
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set step $::env(ECO_STEP)
+if {$step ni {extract repair}} {
+    error "eco: unknown step $step"
+}
+
+# Extract the routed wires into a SPEF
+define_process_corner -ext_model_index 0 X
+proc extract {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    file delete $::env(DESIGN_NAME).totCap
+}
+
+# Extraction rewrites the wires in memory, after which the router and check_drc read tens of thousands of
+# false violations (71,022 on R-4's slice against 366 before). The routed database is therefore extracted in
+# a session of its own, and the repair reads that SPEF.
+set routed_spef $::env(OBJECTS_DIR)/5_4_eco_routed.spef
+if {$step eq "extract"} {
+    puts "eco: extracting the routed database"
+    extract $routed_spef
+    exit
+}
+
+# Annotate both corners with a SPEF
+proc annotate {spef} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Report electrical misses and the worst slack of each corner, and return the count of slew misses
+proc report_figures {when} {
+    puts "eco: figures $when"
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    set misses 0
+    foreach corner $::env(CORNERS) {
+        set file $::env(REPORTS_DIR)/5_4_eco_${when}_slew_$corner.rpt
+        report_check_types -max_slew -violators -digits 2 -scenes $corner > $file
+        set handle [open $file]
+        set count [regexp -all {VIOLATED} [read $handle]]
+        close $handle
+        incr misses $count
+        puts [format "eco: %s, %s corner: %d slew pins over the limit, worst setup %.1f ps, worst hold %.1f ps" \
+            $when $corner $count [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+    }
+    puts [format "eco: %s: %d capacitance and %d fanout misses" $when \
+        [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    return $misses
+}
+
+# Record each signal net's pins with their cells and places
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+
+annotate $routed_spef
+set misses_before [report_figures before]
+
+# Free the rows and track the changes for an incremental global route
+remove_fillers
+source_env_var_if_exists FASTROUTE_TCL
+source_step_tcl PRE GLOBAL_ROUTE
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+global_route -start_incremental
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [net_pins]
+
+# Repair slew and capacitance to 20% inside the limits. Unchanged nets are read from their extracted wires,
+# which put the worst pin 2.6 ps above sign-off's reading. The nets that the repair builds are estimated
+# from placement, which read the worst of their sinks at 86.5 ps on R-4's slice where extraction read 104.9
+# ps, 18% more. Left unset, the estimate comes from wire load models (EST-0027), and from global
+# routes repair_design stopped on a net whose loaded route missed three of its four pins (RSZ-0074).
+puts "eco: repairing slew and capacitance"
+est::set_parasitics_src placement
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+# Repair hold where it misses
+if {[worst_slack -min] < 0} {
+    puts "eco: repairing hold"
+    if {[env_var_exists_and_non_empty AMM_HOLD_CELLS]} {
+        unset_dont_use [get_lib_cells $::env(AMM_HOLD_CELLS)]
+    }
+    repair_timing_helper -hold
+}
+
+# Repair setup where it misses, keeping the buffers that repair_design has just inserted. On R-4's slice,
+# setup repair otherwise removed two of them first, on scan-enable paths that only the flow's own mode times
+# at the functional period, and the slew they had mended came back at 104.9 ps.
+if {[worst_slack -max] < 0} {
+    puts "eco: repairing setup"
+    repair_timing_helper -setup -skip_buffer_removal
+}
+
+# List the cells that the repairs added or resized
+set changed [dict create]
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        dict set changed $name 1
+        incr added
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        dict set changed $name 1
+        incr resized
+    }
+}
+puts "eco: $added cells added, $resized resized"
+
+# Legalize only the changed cells. Every other placed cell is locked for the legalizer and freed again after.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Destroy the wires of every net whose pins changed or moved, so that the router builds them again
+set pins_after [net_pins]
+set rerouted 0
+dict for {name terms} $pins_after {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
+        continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Route the changed nets. The router keeps every net that still has its wires through its first three passes.
+if {$rerouted > 0} {
+    set thread_count $::env(NUM_CORES)
+    set_thread_count $thread_count
+    set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+    append_env_var route_args dbProcessNode -db_process_node 1
+    append_env_var route_args OR_SEED -or_seed 1
+    append_env_var route_args OR_K -or_k 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    puts "eco: detailed route on $thread_count threads"
+    log_cmd detailed_route {*}$route_args
+    set violations [detailed_route_num_drvs]
+    if {$violations > 0} {
+        error "eco: the router left $violations violations, see $::env(REPORTS_DIR)/5_4_eco_drc.rpt"
+    }
+    if {![design_is_routed]} {
+        error "eco: nets are left unrouted"
+    }
+}
+
+# Fill the rows again and connect the new cells' supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+
+# Report the repaired database from its own extraction, which comes after the write for the reason above
+puts "eco: extracting the repaired database"
+extract $::env(OBJECTS_DIR)/5_4_eco_repaired.spef
+annotate $::env(OBJECTS_DIR)/5_4_eco_repaired.spef
+set misses_after [report_figures after]
+puts "eco: slew pins over the limit went from $misses_before to $misses_after, summed over the corners"

@@ -33,7 +33,7 @@ on typical-only memory views derated 10%, so they are estimates.
 | slice utilization | 53% (routed) | 54.09%, missed | R-4 |
 | channels between slices | <= 12 um | 11.88 um, routed top | R-3 |
 | SLVT share | <= 35% of cells | slice 5.70%, top 8.72%, both routed | R-4, R-3 |
-| data slew | <= 60 ps | slice: 28 pins over at SS, worst 146.7 ps, missed | R-4 |
+| data slew | <= 60 ps | slice: 28 pins over at SS, worst 146.7 ps, missed; after the ECO stage on a copy, 1 (a memory clock pin, 83.0 ps) | R-4, E-1 |
 | clock slew at every clock-tree pin | <= 40 ps | slice: 149 pins over at SS, worst 83.0 ps; top (flat): 2,192 over at SS, worst 257.1 ps; missed | R-4, R-3 |
 | clock trunks on M5-M6 (slice), M6-M7 (top) | no exceptions | slice: 136 segments off M5-M6; top: 311 off M6-M7; missed | R-4, R-3 |
 | static IR drop | 0.5% slice + 1.5% top | slice 0.32%, top 1.23%, met | R-4, R-3 |
@@ -89,7 +89,8 @@ synthesis; and `signoff run --early` at both levels. It ends with a line `N pass
 `make signoff` builds both levels to GDS from a clean checkout, runs `signoff` on each and then the
 project's own checks (clock-net layers, clock slew per pin, scan shift at both levels, the four-state
 simulation, flat timing per corner and mode, utilization, channels, SLVT share and the IR split). It takes
-hours and runs outside CI. Other targets: `make model` (protocol models, outside CI), `make slice-final`,
+hours and runs outside CI. After detailed routing, an ECO stage (`flow/common/eco.tcl`) extracts the routed
+database, repairs slew, capacitance, hold and setup on it, and routes the changed nets again (run E-1). Other targets: `make model` (protocol models, outside CI), `make slice-final`,
 `make top-final`.
 
 ## Status
