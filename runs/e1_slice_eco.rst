@@ -1,6 +1,6 @@
-===============================
+============================
 E-1: ECO on the routed slice
-===============================
+============================
 
 The ECO stage (``flow/common/eco.tcl``, stage ``eco`` between ``route`` and ``final``) ran once on a copy
 of R-4's routed slice, with four threads, followed by the final stage on the copy. The R-4 layout that

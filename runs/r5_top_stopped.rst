@@ -1,6 +1,6 @@
-====================================================
+=====================================================
 R-5: top on the 53% slice's views, stopped at routing
-====================================================
+=====================================================
 
 ``make top-final SLICE_VIEWS=build/amm_slice/final_views`` with eight threads at commit 78c3721, on the
 views of R-4's routed slice. The run was stopped during the global-route stage's repair, once its log
