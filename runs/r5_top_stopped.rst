@@ -43,7 +43,11 @@ reported it::
 
 No later stage repairs such a net, so the run could not give a usable top. The placement hook now lifts
 the case analysis for one slew repair and fails if the scan enable still drives more than 100 pins
-(commit 6c8775b).
+(commits 6c8775b and af97449). The check's own lines, run without the repair on this run's placed
+database, failed as they should::
+
+    place_repair.tcl: scan_en drives 9154 pins after repair
+    CHECK FAILED: place_repair.tcl: scan_en still drives 9154 pins
 
 A trial tree on this run's placed database (``clock_tree_synthesis`` alone, no repair) measured the leaf
 nets. With the builder's own clustering, four leaves of the ungated register tree were 73 to 117 um
