@@ -36,3 +36,6 @@ The 28 data-slew misses at SS (19 at TT and FF) fell to the one clock pin of the
 which the repair does not touch because it is on the clock network. The flow's own mode reads -2.6 ps
 on a scan-enable path, which no sign-off mode times. The repaired slice has not had a whole sign-off
 run, and no top has been built on its views.
+
+The stage's stop on router violations has not yet been seen to fail. A trial with the router held to one
+iteration (``DETAILED_ROUTE_END_ITERATION=1``) was still routing when this record was written.
