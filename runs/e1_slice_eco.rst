@@ -37,5 +37,8 @@ which the repair does not touch because it is on the clock network. The flow's o
 on a scan-enable path, which no sign-off mode times. The repaired slice has not had a whole sign-off
 run, and no top has been built on its views.
 
-The stage's stop on router violations has not yet been seen to fail. A trial with the router held to one
-iteration (``DETAILED_ROUTE_END_ITERATION=1``) was still routing when this record was written.
+The stage's stop on router violations was seen to fail once. With the router held to one iteration
+(``DETAILED_ROUTE_END_ITERATION=1``) on the same copy, the stage stopped with exit status 2 after 3,661 s
+and left ``5_route.odb`` as it was::
+
+    Error: eco.tcl, 190 eco: the router left 393 violations, see .../5_4_eco_drc.rpt
