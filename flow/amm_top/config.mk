@@ -89,7 +89,12 @@ export AMM_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75
 # missed hold by up to 60 ps at FF. In a trial tree on R-5's placement, leaves of at most ten sinks within
 # 20 um took every leaf of that tree under 60 um of half-perimeter (four stock leaves were 73 to 117 um).
 # Leaves of the gated spine trees up to 142 um wide remained with either setting.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter 20 -sink_clustering_size 10
+# Above the leaves, buffers every 30 um along the tree's branches and at branch points over 15 um: on R-8's
+# placement this took the raw tree from 173 to 132 clock nets over 32 ps on the placement estimate, and the
+# slew repair below from 1,198 clones to 319, with 2 nets left after 16 rounds where 5 were left before
+# (scratch trials on a copy of the placed database).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter 20 -sink_clustering_size 10 \
+    -distance_between_buffers 30 -branching_point_buffers_distance 15
 
 # The tree is then repaired to a clock slew of 32 ps on the placement estimate, as in the slice. Each
 # slice's clock pin gets a BUFx24 of its own beside it.

@@ -13,6 +13,9 @@ set ::clock_block [ord::get_db_block]
 set clock_dbu [$::clock_block getDbUnitsPerMicron]
 set clock_memory_driver $::env(CLOCK_MEMORY_DRIVER)
 set clock_port_driver $::env(CLOCK_PORT_DRIVER)
+# Rounds of repair: each round works on the nets that the last one left over. The slice's tree needs fewer
+# than 16; on R-8's placement the top's count still fell by two to four nets a round at round 16.
+set clock_rounds 32
 
 # Sizes that a driver can grow to, smallest first, by cell family
 # Flow hooks are sourced inside a procedure, so what the procedures below share is global.
@@ -183,7 +186,9 @@ set ::clock_clones 0
 set clock_resized 0
 set clock_port_buffers 0
 set clock_repeaters 0
-for {set round 1} {$round <= 16} {incr round} {
+set over {}
+set round 0
+for {set round 1} {$round <= $clock_rounds} {incr round} {
     set over {}
     foreach entry [clock_network_nets] {
         lassign $entry net driver port loads
@@ -262,5 +267,5 @@ for {set round 1} {$round <= 16} {incr round} {
 puts "clock_repair: $clock_resized drivers sized up, $::clock_clones clones, $clock_repeaters repeaters,\
     $clock_port_buffers port buffers"
 if {[llength $over]} {
-    puts "clock_repair: [llength $over] clock nets still over $clock_target_ps ps after $round rounds"
+    puts "clock_repair: [llength $over] clock nets still over $clock_target_ps ps after round [expr {min($round, $clock_rounds)}]"
 }
