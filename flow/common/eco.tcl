@@ -98,9 +98,15 @@ set pins_before [net_pins]
 # from placement, which read the worst of their sinks at 86.5 ps on R-4's slice where extraction read 104.9
 # ps, 18% more. Left unset, the estimate comes from wire load models (EST-0027), and from global
 # routes repair_design stopped on a net whose loaded route missed three of its four pins (RSZ-0074).
-puts "eco: repairing slew and capacitance"
-est::set_parasitics_src placement
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+# Where nothing misses, the repair is left out: on R-7's slice it added 86 cells with no pin over a limit.
+set cap_misses [sta::max_capacitance_violation_count]
+if {$misses_before > 0 || $cap_misses > 0} {
+    puts "eco: repairing slew and capacitance ($misses_before slew and $cap_misses capacitance misses)"
+    est::set_parasitics_src placement
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
+} else {
+    puts "eco: no slew or capacitance miss, no repair of either"
+}
 
 # Repair hold where it misses
 if {[worst_slack -min] < 0} {
