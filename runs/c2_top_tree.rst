@@ -1,0 +1,110 @@
+===============================================
+C-2: the top's tree settings and global routing
+===============================================
+
+Two sets of scratch runs ahead of R-8's tree stage. Neither is a run of record; their figures chose the
+settings that R-8 runs with (commits 7756661 and 3402a50).
+
+Tree settings
+-------------
+
+Each run copied R-8's placed database (``3_place.odb``, commit c41da10, R-7's slice views), built the tree
+with the flow's settings in a scratch session of three threads, legalized, and read every clock net's worst
+pin slew on the placement estimate at the slow corner in the flow's mode. Where the clock repair ran, it was
+``flow/common/clock_repair.tcl`` as committed at the time, with 16 rounds.
+
+====  ===========================================  ==============  =========================================
+Run   Tree builder arguments beyond the flow's     Raw tree        After the clock repair (16 rounds)
+====  ===========================================  ==============  =========================================
+v0    none                                         173 nets over   5 nets over 32 ps (worst 106.1 ps);
+                                                   32 ps, 133      457 drivers sized up, 1,198 clones, 418
+                                                   over 40 ps      repeaters
+v1    tree characterized to 30 ps and 60 fF        131 over 32,    not run to the end
+      (``cts::set_max_char_slew``,                 109 over 40
+      ``cts::set_max_char_cap``)
+v2    ``-distance_between_buffers 30``             132 over 32,    2 nets over 32 ps (worst 60.5 ps); 439
+      ``-branching_point_buffers_distance 15``     113 over 40     drivers sized up, 319 clones, 144
+                                                                   repeaters
+v3    v1 and v2 together                           as v2           as v2
+====  ===========================================  ==============  =========================================
+
+The flow's arguments are ``-sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter 20
+-sink_clustering_size 10``. v3 read the same figures as v2, net for net: once a buffer distance was set,
+the characterization limit changed nothing.
+
+The raw tree's worst nets are of three kinds: nets of the register tree (``core_clk_regs``) with 5 to 12
+loads over 59 to 153 um of half-perimeter (the top's ungated registers are sparse along the spine), the
+macro tree's leaves to the slices' clock pins (3 loads over 117 um at 98.9 ps), and the root nets of the
+gated trees (16 BUFx24 over 35 to 50 um at 47 to 54 ps).
+
+In v2 the repair's count went 133, 152, 186, 239, 29, 29, 39, 23, 18, 14, 12, 11, 8, 4, 4, 2 over the 16
+rounds: still falling at the end. The repair now runs up to 32 rounds.
+
+What the tree costs in timing, read in the same session on v2 (flow mode, placement estimate)::
+
+    trial cts: worst setup -216.9 ps, worst hold -172.7 ps      (raw tree, before any repair)
+    worst slack max -226.53                                      (after the clock repair)
+    worst slack min -329.47
+
+The repair moved setup by 10 ps and hold by 157 ps. A repaired path read in full shows why: the clock
+repeaters (each a BUFx24 of 25 to 38 ps) sit on some branches only, and the capture clock of
+``gen_ingress[3].u_ingress_port.gen_entry[0].stored[37]`` passes seven of them. The tree builder's own
+latency balancing had already put delay buffers into the tree (``CTS-0036``: 108 in v1, 153 in R-8), because the slices' clock
+pins carry their internal insertion delay and the top's registers are delayed to match it.
+
+The same path shows eight buffers (BUFx3 to BUFx16f, SLVT, named ``wire128018`` to ``wire128025``) on the
+clock port's net ahead of the tree, 226 ps at SS. They come from a data-net repair at placement, and they
+are common to every sink, so clock reconvergence pessimism removal takes out their derate. They are not yet
+removed.
+
+Global routing for pin access
+-----------------------------
+
+T-2's first detailed-route iteration left 17,857 violations, two thirds of them on M2 (eolKeepOut 5,952,
+shorts 2,230), while M2 held 19.7% of its global-route capacity. The platform derates every layer by 0.25.
+A scratch session on a copy of T-2's tree database (commit of T-2, R-4's views) set 0.5 on M2 and 0.35 on M3
+ahead of global routing:
+
+===========  ================  ================  ================  ===========  =========
+Layer        T-2 (0.25)        0.5 / 0.35        change            Overflow     Time
+===========  ================  ================  ================  ===========  =========
+M2 demand    468,563           375,229           -20%
+M3 demand    572,345           524,027           -8%
+M4 demand    293,356           357,410           +22%
+M5 demand    127,844           191,044           +49%
+Wirelength   1,010,887 um      1,022,762 um      +1.2%             0            264 s
+===========  ================  ================  ================  ===========  =========
+
+The first detailed-route iteration on those routes, six threads (T-2: eight):
+
+=========  ============  ============
+Progress   T-2           0.5 / 0.35
+=========  ============  ============
+10%        304           202
+20%        4,059         2,910
+30%        4,326         3,036
+50%        8,244         6,167
+70%        11,193        8,237
+=========  ============  ============
+
+The top's global-route hook now sets both adjustments. R-8 is the first run with them.
+
+Clock gates split by location (not adopted)
+-------------------------------------------
+
+The setup misses after the tree are on clock-gate enables and on register-port read data. Read in full on
+v2, the worst enable path runs from ``u_request_xbar.req_valid[2]``, whose clock arrives at 931.7 ps, to the
+enable of ``u_request_xbar.gen_slice[4].u_spine_gate.u_icg``, whose clock arrives at 496.8 ps, and misses by
+198.9 ps: the gate's registers spread over 152 x 87 um, so the tree under the gate is deep and the builder
+clocks the gate early by that depth.
+
+A scratch hook ahead of the tree (run v5, v2's settings) split every clock gate whose registers spanned more
+than 40 um of half-perimeter into copies of the same cell on the same clock, enable and test enable, one for
+each group of registers found by bisecting the gate's box, placed at the group's centre. It split 80 of the
+87 gates into 246 more copies (the spine gate above into 29). The tree then read worse on every count::
+
+    trial cts: 2444 clock nets, 356 over 32 ps, 320 over 40 ps      (v2: 132 and 113)
+    trial cts: worst setup -423.8 ps, worst hold -219.3 ps            (v2: -216.9 and -172.7)
+
+The builder balanced the copies to a later latency (up to 1,158.8 ps at a register, with 273 delay
+buffers), and each enable now fans out across its gate's whole spread. The hook was not adopted.
