@@ -119,18 +119,17 @@ placement estimate). The tree under a gate takes 89.5 to 278.7 ps (median 134.9 
 215.7 ps), and the gate's clock arrives that much before its registers'. 31 enables miss, by up to
 201.8 ps; the worst are the request crossbar's spine gates:
 
-==============================================  ==========  =============  =====  ===========
-Gate                                            Clock (ps)  Registers (ps)  Regs  Enable (ps)
-==============================================  ==========  =============  =====  ===========
-``u_request_xbar.gen_slice[0].u_spine_gate``    632.8       857.9           115   -201.8
-``u_request_xbar.gen_slice[4].u_spine_gate``    593.0       853.6           115   -198.9
-``u_dispatch_xbar.gen_channel[3].u_load_gate``  750.3       966.1           128   -180.3
-``u_completion_port1.gen_entry[2].u_entry_gate`` 968.2      1,066.2          21   -175.3
-``u_request_xbar.gen_slice[7].u_spine_gate``    664.7       921.1           115   -174.2
-==============================================  ==========  =============  =====  ===========
+================================================  ==========  ==============  ====  ===========
+Gate                                              Clock (ps)  Registers (ps)  Regs  Enable (ps)
+================================================  ==========  ==============  ====  ===========
+``u_request_xbar.gen_slice[0].u_spine_gate``      632.8       857.9           115   -201.8
+``u_request_xbar.gen_slice[4].u_spine_gate``      593.0       853.6           115   -198.9
+``u_dispatch_xbar.gen_channel[3].u_load_gate``    750.3       966.1           128   -180.3
+``u_completion_port1.gen_entry[2].u_entry_gate``  968.2       1,066.2         21    -175.3
+``u_request_xbar.gen_slice[7].u_spine_gate``      664.7       921.1           115   -174.2
+================================================  ==========  ==============  ====  ===========
 
-Even a gate of 21 registers within 30 x 15 um has about 98 ps of tree under it: the builder clusters ten
-sinks to a leaf and puts a root buffer and a level of the tree above the leaves. The registers that drive
+Even a gate of 21 registers within 30 x 15 um has about 98 ps of tree under it. The registers that drive
 the enables sit on the register tree, which the builder delays to the slices' internal insertion (a chain
 of seven delay buffers, 190 ps, at its root), so they launch at 930 ps and later. R-8's tree stage starts
 from this state; how far timing repair takes it is in R-8's record.
