@@ -133,3 +133,28 @@ Even a gate of 21 registers within 30 x 15 um has about 98 ps of tree under it. 
 the enables sit on the register tree, which the builder delays to the slices' internal insertion (a chain
 of seven delay buffers, 190 ps, at its root), so they launch at 930 ps and later. R-8's tree stage starts
 from this state; how far timing repair takes it is in R-8's record.
+
+Where the router's violations sit, and the placement density
+------------------------------------------------------------
+
+The scratch route above was run on to the end of its second iteration (8,066 s on six threads), which left
+2,405 violations (T-2 after its second: 3,502). Of the 1,903 markers that carry a location, binned in
+40 um squares, 1,242 lie in the four squares from x = 200 to 280 um and y = 120 to 200 um, the middle of
+the spine where the landing entries of the dispatch crossbar and the ingress entries sit, and most are
+eolKeepOut (921), end-of-line spacing (194) and shorts (142) on M2.
+
+The top's own cells cover 10.4% of the spine (R-8's placement report), but the placer packs them to its
+target density of 0.55 in a few clumps. A scratch placement of R-8's floorplan with ``PLACE_DENSITY =
+0.35`` (four threads, global placement 893 s) read, in 10 um squares of cell area and signal pins:
+
+==========================  ==================  ==================
+                            R-8 (0.55)          0.35
+==========================  ==================  ==================
+Densest square              0.65                0.43
+Squares over 0.5            51                  0
+Squares over 0.4            91                  22
+Most pins in a square       1,520               1,028
+Placed setup at SS (WNS)    -1.6 ps             +4.9 ps
+==========================  ==================  ==================
+
+R-8 keeps 0.55, since it was placed before this trial; the next top run takes the lower density.
