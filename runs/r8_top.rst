@@ -1,6 +1,6 @@
-========================================
-R-8: top on the slice of record (placed)
-========================================
+===============================
+R-8: top on the slice of record
+===============================
 
 ``make top-place SLICE_VIEWS=build/amm_slice/final_views`` with eight threads, on the views of R-7's
 routed slice, at commit c41da10. It is the first top on the locked outline: the die is 511.92 x 393.12 um
@@ -24,5 +24,32 @@ From ``make top-report``::
     setup at slow corner (derated): WNS -1.6 ps, TNS -1.6 ps, 1 violating endpoints
     check_setup lines: 0
 
-The stages are stamped by content, so a later run starts from the tree stage once the tree is built to
-40 ps at the top.
+Tree stage
+----------
+
+``make top-cts SLICE_VIEWS=build/amm_slice/final_views`` with eight threads at commit 7756661, which added
+buffers every 30 um along the tree's branches and up to 32 rounds of clock repair (C-2). It took 10,269 s,
+of which timing repair took 9,221 s.
+
+* Tree: 153 delay buffers for latency balancing (``CTS-0036``).
+* Clock repair (``clock_repair.tcl``): 8 slice clock pins given their own BUFx24; 456 drivers sized up, 321
+  clones, 144 repeaters, 1 port buffer; the count of nets over 32 ps went 133, 152, 186, 239 and then down
+  to 1 by round 28, and that one net was still over after round 32 (placement estimate). The script does
+  not name it.
+* Scan chains 32 to 35 reordered along the tree: tree crossings 1,535 to 1,802 a chain before, 29 to 81
+  after; 299 of 8,450 new links repaired for slew (804 cells).
+* Setup repair: from -229.4 ps on 451 endpoints to -57.3 ps on 6 (``RSZ-0062``), worst
+  ``u_request_xbar.gen_slice[4].u_spine_gate.u_icg/ENA``. C-2 traces these enables: each gate's clock
+  arrives 89.5 to 278.7 ps before its registers'.
+* Hold repair: from -288.9 ps (TNS -250,315 ps, 3,340 endpoints, nearly all scan inputs) to -151.6 ps
+  (TNS -7,213 ps), worst ``u_reg_port.cfg_wdata[12]/SI``, stopped by ``RSZ-0066`` after 4,422 inserted
+  buffers (the table's count; the closing line's 587 is the counting fault of ``RSZ-0066`` runs).
+* The register clock latencies at the end of the stage spread from 445.8 ps
+  (``gen_ingress[1].u_ingress_port.gen_entry[3].stored[66]``) to 1,142.6 ps
+  (``u_completion_xbar.gen_slice[3].spine_data[13]``), slow corner, flow mode, placement estimate. T-2,
+  whose tree stage left the clock repair out, closed hold at this stage. The repair's repeaters and the
+  sizes that it changes move some branches and not others (C-2: hold -172.7 ps before the repair and
+  -329.5 ps after it on the same tree), so the top's tree has to be built to 40 ps by the tree builder
+  itself, balanced, rather than mended after it.
+
+The run goes on into global routing, whose own hold and setup repair follows.

@@ -33,7 +33,8 @@ R-6    amm_top     global route, stop   +0.0 (tree)  n/a        -44.0   0       
 C-1    amm_slice   clock tree, 4 runs   -3.5         -15.9      +10.0   n/a       n/a   clock repair, scan order
 R-7    amm_slice   GDS, SIGNOFF PASS    +105.2       0          +7.5    0         0     6,940 um2, 51.93%
 T-2    amm_top     detailed route       -13.4 (grt)  n/a        +0.0    0         0     trial on R-4's views
-R-8    amm_top     detailed placement   -1.6         -1.6       n/a     n/a       n/a   on R-7's views, 511.92 x 393.12
+R-8    amm_top     clock tree           -57.3        -145.6     -151.6  n/a       n/a   on R-7's views, 511.92 x 393.12
+C-2    amm_top     clock tree, trials   -216.9 (raw) n/a        -172.7  0         n/a   tree settings, M2/M3 routing
 =====  ==========  ===================  ===========  =========  ======  ========  ====  =========================
 
 Records: `M-1 <m1_protocol_models.rst>`_, `B-1 <b1_latency.rst>`_, `B-2 <b2_reset_gating.rst>`_,
@@ -41,4 +42,5 @@ Records: `M-1 <m1_protocol_models.rst>`_, `B-1 <b1_latency.rst>`_, `B-2 <b2_rese
 `S-1 <s1_tracker_entries.rst>`_, `T-1 <t1_top_tree_trial.rst>`_, `R-1 <r1_slice_routed.rst>`_,
 `R-2 <r2_top_tree.rst>`_, `R-3 <r3_top_routed.rst>`_, `R-4 <r4_slice_outline.rst>`_,
 `R-5 <r5_top_stopped.rst>`_, `E-1 <e1_slice_eco.rst>`_,
-`R-6 <r6_top.rst>`_, `C-1 <c1_clock_repair.rst>`_, `R-7 <r7_slice.rst>`_, `T-2 <t2_top_trial.rst>`_, `R-8 <r8_top.rst>`_.
+`R-6 <r6_top.rst>`_, `C-1 <c1_clock_repair.rst>`_, `R-7 <r7_slice.rst>`_, `T-2 <t2_top_trial.rst>`_, `R-8 <r8_top.rst>`_,
+`C-2 <c2_top_tree.rst>`_.
