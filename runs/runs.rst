@@ -34,7 +34,7 @@ C-1    amm_slice   clock tree, 4 runs   -3.5         -15.9      +10.0   n/a     
 R-7    amm_slice   GDS, SIGNOFF PASS    +105.2       0          +7.5    0         0     6,940 um2, 51.93%
 T-2    amm_top     detailed route       -13.4 (grt)  n/a        +0.0    0         0     trial on R-4's views
 R-8    amm_top     clock tree           -57.3        -145.6     -151.6  n/a       n/a   on R-7's views, 511.92 x 393.12
-C-2    amm_top     clock tree, trials   -216.9 (raw) n/a        -172.7  0         n/a   tree settings, M2/M3 routing
+C-2    amm_top     clock tree, trials   -216.9       n/a        -172.7  0         n/a   raw tree; M2/M3 routing trial
 =====  ==========  ===================  ===========  =========  ======  ========  ====  =========================
 
 Records: `M-1 <m1_protocol_models.rst>`_, `B-1 <b1_latency.rst>`_, `B-2 <b2_reset_gating.rst>`_,
