@@ -67,7 +67,11 @@ export SCAN_BAND = 2.16
 
 # Placement. Setup is repaired after the stock slew repair, so that long scan links between distant flops
 # are buffered for timing before the tree.
-export PLACE_DENSITY = 0.55
+# The top's own cells cover about a tenth of the spine. At a target density of 0.55 the placer packed the
+# landing and ingress entries into clumps whose densest 10 um square held 0.65 of its area in cells, and the
+# router's violations sat there (C-2). 0.35 took that square to 0.43 and read +4.9 ps placed (C-2; R-8 was
+# placed at 0.55).
+export PLACE_DENSITY = 0.35
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
