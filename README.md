@@ -22,7 +22,8 @@ the runs named in each row, at the commits that the run records give.
 Each figure names the run that produced it, and each run's record in [runs/](runs/runs.rst) gives its
 commit. Slacks rest on typical-only memory views derated 10%, so they are estimates. The slice of record
 is R-7. The last routed top is R-3, built on the first routed slice's views before the closure fixes; T-2,
-a trial top on R-4's views with those fixes, was in detailed routing when these figures were written.
+a trial top on R-4's views with those fixes, routed with no violations. R-8, the top on R-7's views and the
+locked outline, was in global routing when these figures were written; its tree-stage figures are below.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -32,13 +33,13 @@ a trial top on R-4's views with those fixes, was in detailed routing when these 
 | slice cells | about 22,000 | 21,334 synthesized, 31,216 placed and routed (2,954 hold buffers, 4,482 placement buffers, 2,725 slew, capacitance, long-wire and setup repair cells, 948 clock tree cells, 178 port buffers, 149 tie cells) | R-7 (`scripts/count_cells.py`) |
 | top's own cells | about 18,000 | 29,447 synthesized: dispatch crossbar 14,257 (its 32 landing entries of 128 bits are 4,096 flops), request crossbar 7,034, ingress ports 4,784, completion crossbar and ports 1,956, register port 855 | R-3 (`scripts/count_cells.py`) |
 | slice setup / hold slack, all corners and modes | >= 0 | +105.2 ps (SS, func) / +7.5 ps (FF), met | R-7 sign-off run |
-| top setup / hold slack | >= 0 | -122.9 ps (SS, func) / -59.9 ps (FF), missed; T-2 after global routing, flow's own mode: setup -13.4 ps, hold +0.01 ps | R-3 sign-off run; T-2 |
+| top setup / hold slack | >= 0 | -122.9 ps (SS, func) / -59.9 ps (FF), missed; T-2 after global routing, flow's own mode: setup -13.4 ps, hold +0.01 ps; R-8 after its tree, flow's own mode: setup -57.3 ps on 6 clock-gate enables, hold -151.6 ps (repair stopped, RSZ-0066) | R-3 sign-off run; T-2; R-8 |
 | slice utilization | 53% (routed) | 51.93%, met | R-7 (`check_targets.py`) |
-| die area | slice <= 13,618 um2, top <= 201,246 um2 | slice 13,617.7 um2 (100.872 x 135 um), met; top on that slice not yet built | R-7 |
+| die area | slice <= 13,618 um2, top <= 201,246 um2 | slice 13,617.7 um2 (100.872 x 135 um), met; top 511.92 x 393.12 um (201,246 um2) placed, not yet routed | R-7, R-8 |
 | channels between slices | <= 12 um | 11.88 um, routed top | R-3 |
 | SLVT share | <= 35% of cells | slice 6.06%, top 8.72%, both routed | R-7, R-3 |
 | data slew | <= 60 ps | slice: no pin over, met; top: 2,740 pins over at SS, missed | R-7, R-3 |
-| clock slew at every clock-tree pin | <= 40 ps at SS, TT and FF in both modes | slice: no pin over, worst 34.7 ps, met; top: 2,192 over at SS, worst 257.1 ps, missed | R-7, R-3 |
+| clock slew at every clock-tree pin | <= 40 ps at SS, TT and FF in both modes | slice: no pin over, worst 34.7 ps, met; top: 2,192 over at SS, worst 257.1 ps, missed (R-3); R-8's tree after repair: 1 net over 32 ps on the placement estimate, not yet routed | R-7, R-3, R-8 |
 | clock trunks on M5-M6 (slice), M6-M7 (top) | no exceptions | slice: 134 segments off M5-M6; top: 311 off M6-M7; missed | R-7, R-3 |
 | static IR drop | 0.5% slice + 1.5% top | slice 0.32%, top 1.23%, 1.55% together, met; the top was built on an older slice | R-7, R-3 |
 | scan shift through every chain | pass | slice: 4 chains pass; top: 37 chains pass | R-7, R-3 |
@@ -129,10 +130,21 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   pins, the via stacks, the scan enable, the tree's leaves and hold (chains ordered along the tree) are
   committed and run in T-2, which closed hold after its tree and again after global routing, with setup at
   -13.4 ps on a clock gate enable after global routing, and routed with no violations, the pin markers gone;
-* the top's clock slew: the clock repair that meets 40 ps in the slice did not converge on the top's long
-  trunks (T-2's tree), which need repeaters along the trunk;
-* the IR split with R-7's slice beneath a top of record, and the top of record itself on the 53% outline,
-  which is placed on R-7's views (R-8, WNS -1.6 ps at placement) and waits for the top's tree.
+* the top's clock slew, after three attempts (pending row ``top-clock-slew``): R-8's tree, with buffers
+  every 30 um along its branches and 32 rounds of the clock repair, left one net over 32 ps on the placement
+  estimate, but the repair unbalanced it (register clock latencies from 445.8 to 1,142.6 ps) and hold
+  repair stopped at -151.6 ps. The top's tree has to be built to 40 ps and balanced by the builder or an
+  own trunk (C-2);
+* the top's clock-gate enables: each gate's clock arrives 89.5 to 278.7 ps before its registers' (C-2),
+  and R-8's tree stage left 6 enables up to 57.3 ps short;
+* the IR split with R-7's slice beneath a top of record, and the top of record itself on the 53% outline:
+  R-8 on R-7's views was in global routing at this writing.
+
+The top's detailed routing is being cut down at its cause (C-2): the router's violations sit in the dense
+clumps of the spine, where the placer packs the entries to a density of 0.55 although the top's cells
+cover a tenth of the spine. Global routing now derates M2 by 0.5 and M3 by 0.35 (first iteration on T-2's
+tree: 13,726 violations against 17,857), and the next top run places at 0.35 (densest 10 um square 0.65 to
+0.43, placed WNS +4.9 ps in a trial).
 
 Release 1.0 has not been made. It waits for a `make signoff` run from a clean checkout that builds both
 levels of record, and the README will then name its commit and the block's state.
