@@ -44,12 +44,14 @@ of which timing repair took 9,221 s.
 * Hold repair: from -288.9 ps (TNS -250,315 ps, 3,340 endpoints, nearly all scan inputs) to -151.6 ps
   (TNS -7,213 ps), worst ``u_reg_port.cfg_wdata[12]/SI``, stopped by ``RSZ-0066`` after 4,422 inserted
   buffers (the table's count; the closing line's 587 is the counting fault of ``RSZ-0066`` runs).
-* The register clock latencies at the end of the stage spread from 445.8 ps
-  (``gen_ingress[1].u_ingress_port.gen_entry[3].stored[66]``) to 1,142.6 ps
-  (``u_completion_xbar.gen_slice[3].spine_data[13]``), slow corner, flow mode, placement estimate. T-2,
-  whose tree stage left the clock repair out, closed hold at this stage. The repair's repeaters and the
-  sizes that it changes move some branches and not others (C-2: hold -172.7 ps before the repair and
-  -329.5 ps after it on the same tree), so the top's tree has to be built to 40 ps by the tree builder
-  itself, balanced, rather than mended after it.
+* The clock arrivals at the 9,002 core_clk registers at the end of the stage, late at the slow corner in
+  the flow's mode on the placement estimate (a scratch read of ``4_cts.odb``), run from 853.5 ps
+  (``u_request_xbar.gen_slice[4].spine_data[91]``) to 1,143.3 ps
+  (``u_completion_xbar.gen_slice[3].spine_data[13]``): median 905.4 ps, 10th percentile 880.5 ps, 90th
+  percentile 1,065.7 ps. The stage's own ``report_clock_latency`` gives 445.8 to 1,142.6 ps, but with both
+  corners loaded its minimum is a fast-corner figure. T-2, whose tree stage left the clock repair out,
+  closed hold at this stage. The repair's repeaters and the sizes that it changes move some branches and
+  not others (C-2: hold -172.7 ps before the repair and -329.5 ps after it on the same tree), so the top's
+  tree has to be built to 40 ps by the tree builder itself, balanced, rather than mended after it.
 
 The run goes on into global routing, whose own hold and setup repair follows.
