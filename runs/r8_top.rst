@@ -49,7 +49,9 @@ of which timing repair took 9,221 s.
   (``u_request_xbar.gen_slice[4].spine_data[91]``) to 1,143.3 ps
   (``u_completion_xbar.gen_slice[3].spine_data[13]``): median 905.4 ps, 10th percentile 880.5 ps, 90th
   percentile 1,065.7 ps. The stage's own ``report_clock_latency`` gives 445.8 to 1,142.6 ps, but with both
-  corners loaded its minimum is a fast-corner figure. T-2, whose tree stage left the clock repair out,
+  corners loaded its minimum is a fast-corner figure. The same read of the raw tree on the same placement
+  with the same settings, before the clock repair (scratch run v6), gave 761.9 to 931.8 ps (median 886.0,
+  90th percentile 915.5): the repair lifted the slowest tenth by about 150 ps. T-2, whose tree stage left the clock repair out,
   closed hold at this stage. The repair's repeaters and the sizes that it changes move some branches and
   not others (C-2: hold -172.7 ps before the repair and -329.5 ps after it on the same tree), so the top's
   tree has to be built to 40 ps by the tree builder itself, balanced, rather than mended after it.

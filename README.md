@@ -132,7 +132,7 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   -13.4 ps on a clock gate enable after global routing, and routed with no violations, the pin markers gone;
 * the top's clock slew, after three attempts (pending row ``top-clock-slew``): R-8's tree, with buffers
   every 30 um along its branches and 32 rounds of the clock repair, left one net over 32 ps on the placement
-  estimate, but the repair unbalanced it (core_clk register clock arrivals from 853.5 to 1,143.3 ps at SS, a tenth of them over 160 ps later than the median) and hold
+  estimate, but the repair unbalanced it (core_clk register clock arrivals at SS from 761.9-931.8 ps before it to 853.5-1,143.3 ps after it) and hold
   repair stopped at -151.6 ps. The top's tree has to be built to 40 ps and balanced by the builder or an
   own trunk (C-2);
 * the top's clock-gate enables: each gate's clock arrives 89.5 to 278.7 ps before its registers' (C-2),
