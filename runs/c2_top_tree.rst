@@ -158,3 +158,25 @@ Placed setup at SS (WNS)    -1.6 ps             +4.9 ps
 ==========================  ==================  ==================
 
 R-8 keeps 0.55, since it was placed before this trial; the next top run takes the lower density.
+
+The repair and the tree's balance
+---------------------------------
+
+Three more scratch runs on R-8's placement read, besides the clock nets over 32 ps and the worst slacks,
+the late clock arrival at the slow corner at each of the 9,002 core_clk registers (placement estimate):
+
+===  ===================================  ============  =================  ==============================
+Run  Tree and repair                      Nets > 32 ps  Setup / hold (ps)  Register arrivals (ps)
+===  ===================================  ============  =================  ==============================
+v6   v2's tree, no repair                 132           -216.9 / -172.7    761.9 to 931.8, median 886.0
+e1   v2's tree, repair without repeaters  309           -349.2 / -225.6    646.4 to 920.7, median 812.2
+e2   leaves of 8 within 15 um, buffers    2             -231.5 / -310.8    843.0 to 1,151.8, median 950.5
+     every 20 um and at branches over
+     10 um; repair
+===  ===================================  ============  =================  ==============================
+
+Without repeaters, the nets that a driver of the largest size still cannot carry stay over (309, most of
+them a clone driving one far load), and the clones and larger sizes alone already pull some branches
+earlier (10th percentile 711.5 ps against 851.8). With repeaters, the slowest tenth moves later instead
+(R-8 and e2). Mending a built tree moves its branches unevenly either way; the top's tree has to be
+built to the slew target and balanced in one step.
