@@ -53,9 +53,10 @@ latency balancing had already put delay buffers into the tree (``CTS-0036``: 108
 pins carry their internal insertion delay and the top's registers are delayed to match it.
 
 The same path shows eight buffers (BUFx3 to BUFx16f, SLVT, named ``wire128018`` to ``wire128025``) on the
-clock port's net ahead of the tree, 226 ps at SS. They come from a data-net repair at placement, and they
-are common to every sink, so clock reconvergence pessimism removal takes out their derate. They are not yet
-removed.
+clock port's net ahead of the tree, 226 ps at SS. The tree builder's ``-repair_clock_nets`` inserts them
+(``RSZ-0047``/``RSZ-0048`` in R-8's tree log: 6 long wires, 30 buffers in 6 nets), from the platform's
+data buffers; a trace from the clock ports through the placed database (run e3) found none before the
+tree. They are common to every sink, so clock reconvergence pessimism removal takes out their derate.
 
 Global routing for pin access
 -----------------------------
