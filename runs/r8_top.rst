@@ -56,4 +56,13 @@ of which timing repair took 9,221 s.
   not others (C-2: hold -172.7 ps before the repair and -329.5 ps after it on the same tree), so the top's
   tree has to be built to 40 ps by the tree builder itself, balanced, rather than mended after it.
 
-The run goes on into global routing, whose own hold and setup repair follows.
+Global routing
+--------------
+
+``make top-final SLICE_VIEWS=build/amm_slice/final_views``, eight threads, from commit 3402a50 on (0.5 on
+M2 and 0.35 on M3, C-2). Global routing finished with no overflow and 1,083,212 um of wire (T-2:
+1,010,887 um). Slew repair on the global routes inserted 1,895 buffers in 1,105 nets (1,481 s). Setup repair
+began at -445.8 ps on 1,133 endpoints (T-2: -131.8 ps on 273), worst
+``u_request_xbar.gen_slice[0].spine_data[105]``, and stood at -129.9 ps after 1,020 iterations, worst the
+spine gate enable ``u_request_xbar.gen_slice[4].u_spine_gate.u_icg/ENA``, when this record was written;
+the stage was still running.
