@@ -268,4 +268,8 @@ puts "clock_repair: $clock_resized drivers sized up, $::clock_clones clones, $cl
     $clock_port_buffers port buffers"
 if {[llength $over]} {
     puts "clock_repair: [llength $over] clock nets still over $clock_target_ps ps after round [expr {min($round, $clock_rounds)}]"
+    foreach entry [lsort -real -decreasing -index 0 $over] {
+        lassign $entry worst net driver port loads
+        puts [format "clock_repair: left %s at %.1f ps, %d loads" [$net getName] $worst [llength $loads]]
+    }
 }

@@ -138,7 +138,8 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 * the top's clock-gate enables: each gate's clock arrives 89.5 to 278.7 ps before its registers' (C-2),
   and R-8's tree stage left 6 enables up to 57.3 ps short;
 * the IR split with R-7's slice beneath a top of record, and the top of record itself on the 53% outline:
-  R-8 on R-7's views was in global routing at this writing.
+  R-8 on R-7's views was still in global routing when these figures were written, and the next top
+  run places again, since the placement density has changed.
 
 The top's detailed routing is being cut down at its cause (C-2): the router's violations sit in the dense
 clumps of the spine, where the placer packs the entries to a density of 0.55 although the top's cells
