@@ -184,6 +184,5 @@ built to the slew target and balanced in one step.
 
 One more scratch run (e5) left out the builder's ``-repair_clock_nets``, whose long-wire buffers sit ahead
 of the tree. The raw tree read 130 nets over 32 ps (v2: 132), but the clock repair then needed 920
-repeaters and still left 28 nets over 32 ps, each a net of the repair's own repeaters on what had been the
-unbuffered long wires, and the register arrivals spread from 713.8 to 1,458.5 ps with hold at -772.6 ps.
+repeaters and still left 28 nets over 32 ps, each with one load, and the register arrivals spread from 713.8 to 1,458.5 ps with hold at -772.6 ps.
 The builder's long-wire repair stays.
