@@ -16,6 +16,14 @@ set clock_port_driver $::env(CLOCK_PORT_DRIVER)
 # Rounds of repair: each round works on the nets that the last one left over. The slice's tree needs fewer
 # than 16; on R-8's placement the top's count still fell by two to four nets a round at round 16.
 set clock_rounds 32
+# A level may ask for fewer (CLOCK_REPAIR_ROUNDS); with 0 the pass only gives each memory clock pin its own
+# driver.
+if {[info exists ::env(CLOCK_REPAIR_ROUNDS)] && $::env(CLOCK_REPAIR_ROUNDS) ne ""} {
+    set clock_rounds $::env(CLOCK_REPAIR_ROUNDS)
+    if {![string is integer -strict $clock_rounds] || $clock_rounds < 0} {
+        error "clock_repair.tcl: CLOCK_REPAIR_ROUNDS must be a whole number, not $clock_rounds"
+    }
+}
 
 # Sizes that a driver can grow to, smallest first, by cell family
 # Flow hooks are sourced inside a procedure, so what the procedures below share is global.
@@ -60,6 +68,18 @@ proc clock_network_nets {} {
         lappend nets [list $net $driver $port $loads]
     }
     return $nets
+}
+
+# The worst slew at a cell's clock inputs
+proc clock_input_worst {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin eq "NULL" || ![sta::is_clock $pin]} continue
+        set worst [expr {max($worst, [clock_worst_slew $pin])}]
+    }
+    return $worst
 }
 
 proc clock_net_worst {loads} {
@@ -183,21 +203,38 @@ puts "clock_repair: [llength $clock_memory_pins] memory clock pins, $clock_memor
 # Repair nets over the target, several rounds, since a clone loads the net above it
 estimate_parasitics -placement
 set ::clock_clones 0
+set ::clock_splits 0
+set ::clock_split_mode clone
+if {[info exists ::env(CLOCK_REPAIR_SPLIT)] && $::env(CLOCK_REPAIR_SPLIT) ne ""} {
+    set ::clock_split_mode $::env(CLOCK_REPAIR_SPLIT)
+}
+if {$::clock_split_mode ni {clone buffer}} {
+    error "clock_repair.tcl: CLOCK_REPAIR_SPLIT must be clone or buffer, not $::clock_split_mode"
+}
 set clock_resized 0
 set clock_port_buffers 0
 set clock_repeaters 0
 set over {}
+set held {}
 set round 0
 for {set round 1} {$round <= $clock_rounds} {incr round} {
     set over {}
+    set held {}
     foreach entry [clock_network_nets] {
         lassign $entry net driver port loads
         set worst [clock_net_worst $loads]
-        if {$worst > $clock_target} {
-            lappend over [list $worst $net $driver $port $loads]
+        if {$worst <= $clock_target} continue
+        # A driver whose own clock input is over the target passes that slew on, whatever it drives: the net
+        # above it is repaired first. Without this rule a repeater went in below such a driver in every round,
+        # and on one placement 163 chains of up to 24 repeaters grew under clones of one overloaded net.
+        if {$driver ne "" && [clock_input_worst [$driver getInst]] > $clock_target} {
+            lappend held [list $worst $net $driver $port $loads]
+            continue
         }
+        lappend over [list $worst $net $driver $port $loads]
     }
-    puts "clock_repair: round $round, [llength $over] clock nets over $clock_target_ps ps"
+    puts "clock_repair: round $round, [expr {[llength $over] + [llength $held]}] clock nets over $clock_target_ps ps,\
+        [llength $held] of them behind a driver whose input is over"
     if {![llength $over]} break
 
     # Sort the nets by repair. Buffers are inserted first, since insert_buffer stops (EST-0104) once sizing and
@@ -251,6 +288,25 @@ for {set round 1} {$round <= $clock_rounds} {incr round} {
             -buffer_name "clock_repeater_[incr clock_repeaters]"
     }
 
+    # Or split the loads of a driver at its largest size into two halves, each behind its own buffer at its
+    # centre (CLOCK_REPAIR_SPLIT = buffer). Both halves gain the same stage, and every edit goes through the
+    # resizer's own insertion. On the top, clones made in the database and then repeated read their loads'
+    # slew from before the edit for the rest of the session (246.6 ps in every round on a net that a fresh
+    # session read at 11 ps), and the repair grew chains of repeaters under them.
+    if {$::clock_split_mode eq "buffer"} {
+        foreach entry $clones {
+            lassign $entry worst net driver port loads
+            foreach half [clock_split_loads $loads] {
+                lassign [clock_centroid $half] x y
+                insert_buffer -net [$net getName] -load_pins [lmap iterm $half {$iterm getName}] \
+                    -buffer_cell $clock_port_driver \
+                    -location [list [expr {double($x) / $clock_dbu}] [expr {double($y) / $clock_dbu}]] \
+                    -buffer_name "clock_split_[incr ::clock_splits]"
+            }
+        }
+        set clones {}
+    }
+
     # Size up, or clone a driver at its largest size
     foreach resize $resizes {
         lassign $resize driver bigger
@@ -264,8 +320,10 @@ for {set round 1} {$round <= $clock_rounds} {incr round} {
     }
     estimate_parasitics -placement
 }
-puts "clock_repair: $clock_resized drivers sized up, $::clock_clones clones, $clock_repeaters repeaters,\
+puts "clock_repair: $clock_resized drivers sized up, $::clock_clones clones, $::clock_splits split buffers,\
+    $clock_repeaters repeaters,\
     $clock_port_buffers port buffers"
+set over [concat $over $held]
 if {[llength $over]} {
     puts "clock_repair: [llength $over] clock nets still over $clock_target_ps ps after round [expr {min($round, $clock_rounds)}]"
     foreach entry [lsort -real -decreasing -index 0 $over] {
