@@ -100,13 +100,13 @@ export AMM_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_max_diameter 20 -sink_clustering_size 10 \
     -distance_between_buffers 30 -branching_point_buffers_distance 15
 
-# Each slice's clock pin gets a BUFx24 of its own beside it. The slice's tree is then repaired to a clock slew
-# of 32 ps on the placement estimate; the top's is not. On R-8's placement the repair left 1 net over but moved
-# the register clock arrivals apart (hold -151.6 ps after repair, R-8). On the placement at density 0.35 it
-# did not converge: 3,382 repeaters in chains of up to 24, and register arrivals from 735.8 to 2,102.8 ps at
-# SS (C-3). The top keeps the builder's own balanced tree until the repair converges there.
+# The tree is then repaired to a clock slew of 32 ps on the placement estimate, as in the slice, and each
+# slice's clock pin gets a BUFx24 of its own beside it. Until the repair rebuilt the timing graph after each
+# round, it read stale slews on the top and diverged (R-8, and 3,382 repeaters on the 0.35 placement). With the
+# rebuild, seven rounds on the raw tree of the 0.35 placement left 12 clock pins over 32 ps, register arrivals
+# at SS from 735.8 to 903.5 ps against 750.2 to 889.0 on the raw tree, and setup and hold at -208.9 and -155.6
+# ps against -238.9 and -179.3 before any timing repair (C-3).
 export CLOCK_SLEW_TARGET = 32
-export CLOCK_REPAIR_ROUNDS = 0
 export CLOCK_MEMORY_DRIVER = BUFx24_ASAP7_75t_L
 export CLOCK_PORT_DRIVER = BUFx24_ASAP7_75t_L
 

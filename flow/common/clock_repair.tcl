@@ -16,14 +16,6 @@ set clock_port_driver $::env(CLOCK_PORT_DRIVER)
 # Rounds of repair: each round works on the nets that the last one left over. The slice's tree needs fewer
 # than 16; on R-8's placement the top's count still fell by two to four nets a round at round 16.
 set clock_rounds 32
-# A level may ask for fewer (CLOCK_REPAIR_ROUNDS); with 0 the pass only gives each memory clock pin its own
-# driver.
-if {[info exists ::env(CLOCK_REPAIR_ROUNDS)] && $::env(CLOCK_REPAIR_ROUNDS) ne ""} {
-    set clock_rounds $::env(CLOCK_REPAIR_ROUNDS)
-    if {![string is integer -strict $clock_rounds] || $clock_rounds < 0} {
-        error "clock_repair.tcl: CLOCK_REPAIR_ROUNDS must be a whole number, not $clock_rounds"
-    }
-}
 
 # Sizes that a driver can grow to, smallest first, by cell family
 # Flow hooks are sourced inside a procedure, so what the procedures below share is global.
@@ -200,17 +192,18 @@ foreach iterm $clock_memory_pins {
 }
 puts "clock_repair: [llength $clock_memory_pins] memory clock pins, $clock_memory_buffers given their own driver"
 
+# Rebuild the timing graph after a round of edits, then estimate the parasitics again. Without the rebuild the
+# top's repair read, at a load moved behind a new repeater, the slew from before the edit in every later round
+# (246.6 ps, the raw tree's worst, where a fresh session read 11 ps), took the repeater's pins for pins outside
+# the clock network, and grew chains of up to 24 repeaters (C-3).
+proc clock_refresh {} {
+    sta::network_changed_non_sdc
+    estimate_parasitics -placement
+}
+
 # Repair nets over the target, several rounds, since a clone loads the net above it
-estimate_parasitics -placement
+clock_refresh
 set ::clock_clones 0
-set ::clock_splits 0
-set ::clock_split_mode clone
-if {[info exists ::env(CLOCK_REPAIR_SPLIT)] && $::env(CLOCK_REPAIR_SPLIT) ne ""} {
-    set ::clock_split_mode $::env(CLOCK_REPAIR_SPLIT)
-}
-if {$::clock_split_mode ni {clone buffer}} {
-    error "clock_repair.tcl: CLOCK_REPAIR_SPLIT must be clone or buffer, not $::clock_split_mode"
-}
 set clock_resized 0
 set clock_port_buffers 0
 set clock_repeaters 0
@@ -288,25 +281,6 @@ for {set round 1} {$round <= $clock_rounds} {incr round} {
             -buffer_name "clock_repeater_[incr clock_repeaters]"
     }
 
-    # Or split the loads of a driver at its largest size into two halves, each behind its own buffer at its
-    # centre (CLOCK_REPAIR_SPLIT = buffer). Both halves gain the same stage, and every edit goes through the
-    # resizer's own insertion. On the top, clones made in the database and then repeated read their loads'
-    # slew from before the edit for the rest of the session (246.6 ps in every round on a net that a fresh
-    # session read at 11 ps), and the repair grew chains of repeaters under them.
-    if {$::clock_split_mode eq "buffer"} {
-        foreach entry $clones {
-            lassign $entry worst net driver port loads
-            foreach half [clock_split_loads $loads] {
-                lassign [clock_centroid $half] x y
-                insert_buffer -net [$net getName] -load_pins [lmap iterm $half {$iterm getName}] \
-                    -buffer_cell $clock_port_driver \
-                    -location [list [expr {double($x) / $clock_dbu}] [expr {double($y) / $clock_dbu}]] \
-                    -buffer_name "clock_split_[incr ::clock_splits]"
-            }
-        }
-        set clones {}
-    }
-
     # Size up, or clone a driver at its largest size
     foreach resize $resizes {
         lassign $resize driver bigger
@@ -318,10 +292,9 @@ for {set round 1} {$round <= $clock_rounds} {incr round} {
         lassign [clock_split_loads $loads] near far
         clock_clone $driver $far
     }
-    estimate_parasitics -placement
+    clock_refresh
 }
-puts "clock_repair: $clock_resized drivers sized up, $::clock_clones clones, $::clock_splits split buffers,\
-    $clock_repeaters repeaters,\
+puts "clock_repair: $clock_resized drivers sized up, $::clock_clones clones, $clock_repeaters repeaters,\
     $clock_port_buffers port buffers"
 set over [concat $over $held]
 if {[llength $over]} {
