@@ -98,3 +98,28 @@ The same stale reading is the likely cause of that spread; R-8 was not run again
 A pass that delays the early branches of the tree to the latest register's arrival was also written and
 started on the raw tree. It was stopped in its first round, before it had inserted its buffers, once the
 rebuild had shown that the repair itself moved the arrivals apart. It is not part of the flow.
+
+Larger leaves for the clock-gate enables
+----------------------------------------
+
+With the repair mended, 29 of the 90 clock gates' enables missed setup on c3a's tree, worst -214.2 ps at
+``u_dispatch_xbar.gen_channel[0].u_load_gate.u_icg/ENA``. Read in full, that path starts at the input
+``dispatch1_ready``, whose budget puts it 500 ps after the registers' mean clock arrival, and ends at a gate
+whose clock's late arrival is 530.4 ps, 290.7 ps before the registers' median (821.1 ps). The same report shows the
+tree under the neighbouring gate of channel 1 as six levels of BUFx24, 182 ps from the gate's output to
+its registers. Two more scratch runs built the tree with leaves of up to 20 sinks, to cut the levels under
+each gate, and ran the repair at ca85b59 on it:
+
+=========================  ===============  ===============  ===============
+Leaves                     10 within 20 um  20 within 20 um  20 within 30 um
+                           (c3a)            (k20d20)         (k20d30)
+=========================  ===============  ===============  ===============
+Clock pins over 32 ps      2                2                2
+Register arrivals (ps)     735.8 to 952.1   735.8 to 952.1   735.8 to 952.1
+Enables missing            29 of 90         14 of 90         13 of 90
+Worst enable (ps)          -214.2           -228.7           -229.9
+Worst setup, hold (ps)     -212.5, -179.4   -228.7, -198.3   -229.9, -168.4
+=========================  ===============  ===============  ===============
+
+Larger leaves halve the count of missing enables but not the worst, which is a budgeted input to a gate
+with registers spread far apart, and hold reads no better. The flow keeps leaves of 10.
