@@ -22,8 +22,9 @@ the runs named in each row, at the commits that the run records give.
 Each figure names the run that produced it, and each run's record in [runs/](runs/runs.rst) gives its
 commit. Slacks rest on typical-only memory views derated 10%, so they are estimates. The slice of record
 is R-7. The last routed top is R-3, built on the first routed slice's views before the closure fixes; T-2,
-a trial top on R-4's views with those fixes, routed with no violations. R-8, the top on R-7's views and the
-locked outline, was in global routing when these figures were written; its tree-stage figures are below.
+a trial top on R-4's views with those fixes, routed with no violations. R-9, the top on R-7's views and the
+locked outline with the mended clock repair (C-3), was in global routing when these figures were written;
+its tree-stage figures are below. R-8, the run before it, was stopped in global routing.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -33,13 +34,13 @@ locked outline, was in global routing when these figures were written; its tree-
 | slice cells | about 22,000 | 21,334 synthesized, 31,216 placed and routed (2,954 hold buffers, 4,482 placement buffers, 2,725 slew, capacitance, long-wire and setup repair cells, 948 clock tree cells, 178 port buffers, 149 tie cells) | R-7 (`scripts/count_cells.py`) |
 | top's own cells | about 18,000 | 29,447 synthesized: dispatch crossbar 14,257 (its 32 landing entries of 128 bits are 4,096 flops), request crossbar 7,034, ingress ports 4,784, completion crossbar and ports 1,956, register port 855 | R-3 (`scripts/count_cells.py`) |
 | slice setup / hold slack, all corners and modes | >= 0 | +105.2 ps (SS, func) / +7.5 ps (FF), met | R-7 sign-off run |
-| top setup / hold slack | >= 0 | -122.9 ps (SS, func) / -59.9 ps (FF), missed; T-2 after global routing, flow's own mode: setup -13.4 ps, hold +0.01 ps; R-8 after its tree, flow's own mode: setup -57.3 ps on 6 clock-gate enables, hold -151.6 ps (repair stopped, RSZ-0066) | R-3 sign-off run; T-2; R-8 |
+| top setup / hold slack | >= 0 | -122.9 ps (SS, func) / -59.9 ps (FF), missed; T-2 after global routing, flow's own mode: setup -13.4 ps, hold +0.01 ps; R-9 after its tree, flow's own mode: setup -91.8 ps on 21 endpoints, worst a dispatch channel's clock-gate enable, hold +0.002 ps after 2,386 hold buffers | R-3 sign-off run; T-2; R-9 |
 | slice utilization | 53% (routed) | 51.93%, met | R-7 (`check_targets.py`) |
 | die area | slice <= 13,618 um2, top <= 201,246 um2 | slice 13,617.7 um2 (100.872 x 135 um), met; top 511.92 x 393.12 um (201,246 um2) placed, not yet routed | R-7, R-8 |
 | channels between slices | <= 12 um | 11.88 um, routed top | R-3 |
 | SLVT share | <= 35% of cells | slice 6.06%, top 8.72%, both routed | R-7, R-3 |
 | data slew | <= 60 ps | slice: no pin over, met; top: 2,740 pins over at SS, missed | R-7, R-3 |
-| clock slew at every clock-tree pin | <= 40 ps at SS, TT and FF in both modes | slice: no pin over, worst 34.7 ps, met; top: 2,192 over at SS, worst 257.1 ps, missed (R-3); R-8's tree after repair: 1 net over 32 ps on the placement estimate, not yet routed | R-7, R-3, R-8 |
+| clock slew at every clock-tree pin | <= 40 ps at SS, TT and FF in both modes | slice: no pin over, worst 34.7 ps, met; top: 2,192 over at SS, worst 257.1 ps, missed (R-3); R-9's tree: no net over 32 ps after 18 rounds of repair, and after the tree stage 1 pin over 40 ps (46.2 ps) on the placement estimate, not yet routed | R-7, R-3, R-9 |
 | clock trunks on M5-M6 (slice), M6-M7 (top) | no exceptions | slice: 134 segments off M5-M6; top: 311 off M6-M7; missed | R-7, R-3 |
 | static IR drop | 0.5% slice + 1.5% top | slice 0.32%, top 1.23%, 1.55% together, met; the top was built on an older slice | R-7, R-3 |
 | scan shift through every chain | pass | slice: 4 chains pass; top: 37 chains pass | R-7, R-3 |
@@ -130,16 +131,16 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   pins, the via stacks, the scan enable, the tree's leaves and hold (chains ordered along the tree) are
   committed and run in T-2, which closed hold after its tree and again after global routing, with setup at
   -13.4 ps on a clock gate enable after global routing, and routed with no violations, the pin markers gone;
-* the top's clock slew, after three attempts (pending row ``top-clock-slew``): R-8's tree, with buffers
-  every 30 um along its branches and 32 rounds of the clock repair, left one net over 32 ps on the placement
-  estimate, but the repair unbalanced it (core_clk register clock arrivals at SS from 761.9-931.8 ps before it to 853.5-1,143.3 ps after it) and hold
-  repair stopped at -151.6 ps. The top's tree has to be built to 40 ps and balanced by the builder or an
-  own trunk (C-2);
-* the top's clock-gate enables: each gate's clock arrives 89.5 to 278.7 ps before its registers' (C-2),
-  and R-8's tree stage left 6 enables up to 57.3 ps short;
+* the top's clock slew, after three attempts (pending row ``top-clock-slew``). The cause of the third
+  attempt's imbalance was found in C-3: the clock repair read stale slews after its own edits and grew
+  repeaters below figures that no longer existed. With the timing graph rebuilt after each round, R-9's
+  repair ended with no net over 32 ps in 18 rounds and kept the register clock arrivals at SS at 735.8 to
+  952.3 ps (R-8: 853.5 to 1,143.3 ps); hold then closed in the tree stage. Routed figures are not yet in;
+* the top's clock-gate enables: each gate's clock arrives before its registers' by the depth of the tree
+  under it (C-2, C-3), and the dispatch crossbar's four load gates, whose enables come from the budgeted
+  dispatch ready inputs, missed setup by up to 77.6 ps after R-9's tree (fresh read of its database);
 * the IR split with R-7's slice beneath a top of record, and the top of record itself on the 53% outline:
-  R-8 on R-7's views was still in global routing when these figures were written, and the next top
-  run places again, since the placement density has changed.
+  R-9 on R-7's views was in global routing when these figures were written.
 
 The top's detailed routing is being cut down at its cause (C-2): the router's violations sit in the dense
 clumps of the spine, where the placer packs the entries to a density of 0.55 although the top's cells
