@@ -123,3 +123,10 @@ Worst setup, hold (ps)     -212.5, -179.4   -228.7, -198.3   -229.9, -168.4
 
 Larger leaves halve the count of missing enables but not the worst, which is a budgeted input to a gate
 with registers spread far apart, and hold reads no better. The flow keeps leaves of 10.
+
+The dispatch crossbar's four load gates were also split by location ahead of the tree in one more scratch
+run (sp40): each gate's 128 registers, spread over up to 70 x 126 um, bisected into groups of at most
+40 um half-perimeter, each group behind its own copy of the gate (39 copies). The builder then balanced the
+whole tree later (register arrivals after the repair 881.2 to 1,042.1 ps, median 930.5), 59 of the 129
+gates' enables missed, and the worst enable read -339.4 ps at one of channel 0's copies. As in C-2's split
+of every gate, it is not adopted. A second run with groups of 60 um was stopped before its repair ended.
