@@ -58,8 +58,13 @@ orfs_tool.route = openroad -version
 orfs_tool.eco = openroad -version
 orfs_tool.final = openroad -version
 
-# The constraints are read when the netlist becomes a database, at the start of the floorplan stage
-orfs_skip.synth = SDC_FILE
+# The constraints are read when the netlist becomes a database, at the start of the floorplan stage. The
+# project's own settings count in every stage unless listed here as read by the tree stage only.
+orfs_tree_only = CLOCK_GATE_SKEW
+orfs_skip.synth = SDC_FILE $(orfs_tree_only)
+orfs_skip.floorplan = $(orfs_tree_only)
+orfs_skip.globalplace = $(orfs_tree_only)
+orfs_skip.place = $(orfs_tree_only)
 
 # Scripts that a stage runs beyond those its settings name
 orfs_files.eco = flow/common/eco.tcl

@@ -107,6 +107,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_ma
 # at SS from 735.8 to 903.5 ps against 750.2 to 889.0 on the raw tree, and setup and hold at -208.9 and -155.6
 # ps against -238.9 and -179.3 before any timing repair (C-3).
 export CLOCK_SLEW_TARGET = 32
+
+# A clock gate is clocked earlier than its registers by the depth of the tree under it. After the repair,
+# each gate whose enable misses gets a chain of buffers ahead of its clock pin, as far as the paths that its
+# registers launch leave room (flow/common/clock_gate_skew.tcl). On R-9's placement this took the tree
+# stage's closing setup from -91.8 ps on 21 endpoints to -34.6 ps on 32, and its hold buffers from 2,386 to
+# 1,473 (R-9, R-11).
+export CLOCK_GATE_SKEW = 1
 export CLOCK_MEMORY_DRIVER = BUFx24_ASAP7_75t_L
 export CLOCK_PORT_DRIVER = BUFx24_ASAP7_75t_L
 

@@ -12,6 +12,11 @@ if {[info exists ::env(CLOCK_SLEW_TARGET)]} {
   source [file join [file dirname [info script]] clock_repair.tcl]
 }
 
+# Delay the clock gates whose enables miss, where the paths that their registers launch leave room
+if {[info exists ::env(CLOCK_GATE_SKEW)] && $::env(CLOCK_GATE_SKEW)} {
+  source [file join [file dirname [info script]] clock_gate_skew.tcl]
+}
+
 # Free the cells that AMM_HOLD_CELLS names for this repair. The platform's *xp* pattern bars the kit's HB delay
 # cells, and without them hold repair builds delay out of buffers.
 if {[info exists ::env(AMM_HOLD_CELLS)] && [string trim $::env(AMM_HOLD_CELLS)] ne ""} {
