@@ -47,3 +47,20 @@ The fresh read's hold (-25.4 ps) differs from the stage's own closing figure (+0
 before the stage's last legalization; the cause of the difference was not traced. R-8's register arrivals were 853.5 to
 1,143.3 ps (median 905.4, 90th percentile 1,065.7): the mended repair keeps the tree as the builder
 balanced it.
+
+Global routing
+--------------
+
+``make top-final`` went on from the tree stage (4,284 s, from ``grt.log``):
+
+* Global routing needed 15 extra iterations to remove overflow and then read none; 1,063,652 um of wire
+  (R-8: 1,083,212 um).
+* Slew repair on the global routes: 721 violations, 1,055 buffers in 719 nets and 113 cells resized
+  (879 s).
+* Setup repair: from -176.2 ps on 554 endpoints to -41.5 ps on 5 (``RSZ-0062``), worst
+  ``u_dispatch_xbar.gen_channel[0].u_load_gate.u_icg/ENA``; R-8 stood at -129.9 ps when it was stopped.
+* Hold repair: 487 endpoints, repaired to +0.050 ps with 826 hold buffers.
+
+Detailed routing had started when R-9 was stopped, before the end of its first iteration, so that the
+machine went to R-11, which continues from R-9's placement with a better tree stage. R-9's tree and
+global-route databases and logs were kept outside the checkout.
