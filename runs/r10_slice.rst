@@ -1,0 +1,55 @@
+==================================
+R-10: slice with the mended repair
+==================================
+
+``make slice-final BUILD=/var/cache/amm/s9`` (a build folder of its own, so that R-7's results and views,
+which the top runs read, stayed as they were) with eight threads, from commit ca85b59: the slice's flow of
+R-7 with the clock repair that rebuilds the timing graph after each round and defers a net whose driver's
+input is over (C-3), and the trunk spacing rule and guide copies that no slice of record has had. It
+shared the machine with R-9 and R-11. It stopped in its ECO stage; R-7 stays the slice of record.
+
+=====================  ==========  ============================================================
+Stage                  Time (s)    Result
+=====================  ==========  ============================================================
+Synthesis              58
+Floorplan              106
+Global placement       264
+Detailed placement     136
+Tree                   298         clock repair: 0 nets over 32 ps after 9 rounds, 64 drivers
+                                   sized up, 30 clones, no repeater (R-7: 65 and 32); setup
+                                   -3.5 ps on a clock gate's test enable; hold 1,028 endpoints
+                                   repaired to +10.0 ps with 2,874 buffers
+Global route           482
+Detailed route         5,086       0 violations, 157,957 um (R-7: 157,811 um)
+ECO                    failed      see below
+=====================  ==========  ============================================================
+
+Trunk layers
+------------
+
+``flow/common/check_clock_layers.tcl`` on the routed database before the ECO (``5_route.odb``, M5 and M6
+allowed)::
+
+    Trunk wire (um): M2 79.4, M3 145.0, M4 181.5, M5 2215.1, M6 1559.4
+    Trunk nets checked: 241, unrouted: 0, exceptions: 67 segments
+    CLOCK LAYERS FAIL
+
+R-7 had 134 segments, the longest 25.8 um of M4; R-10 has 67, the longest 3.6 um of M2 (on
+``clknet_5_15__leaf_core_clk_regs``) and 3.1 um of M4. The spacing rule and the guide copies halve the
+count as they did on the rerouted copy of R-4 (68), and what is left is short jogs.
+
+The ECO stage
+-------------
+
+The stage's own figures before it edited::
+
+    eco: before, slow corner: 22 slew pins over the limit, worst setup 13.7 ps, worst hold 29.9 ps
+    eco: before, fast corner: 0 slew pins over the limit, worst setup 178.0 ps, worst hold 7.9 ps
+
+It repaired the 22 slew misses and setup (84 cells added, 12 resized, 176 nets to route again), and its
+detailed route then stopped in the second iteration with::
+
+    [ERROR DRT-1231] Pin u_tracker.g_entry\[4\].stored_window\[4\]$_DFF_P_/SI does not have access point
+
+The cause was not traced in this session. A slice built by ``make signoff`` from a clean checkout runs the
+same ECO stage, so this stop has to be mended before the release run.

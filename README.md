@@ -22,9 +22,11 @@ the runs named in each row, at the commits that the run records give.
 Each figure names the run that produced it, and each run's record in [runs/](runs/runs.rst) gives its
 commit. Slacks rest on typical-only memory views derated 10%, so they are estimates. The slice of record
 is R-7. The last routed top is R-3, built on the first routed slice's views before the closure fixes; T-2,
-a trial top on R-4's views with those fixes, routed with no violations. R-9, the top on R-7's views and the
-locked outline with the mended clock repair (C-3), was in global routing when these figures were written;
-its tree-stage figures are below. R-8, the run before it, was stopped in global routing.
+a trial top on R-4's views with those fixes, routed with no violations. R-9 placed the top on R-7's views
+and the locked outline and built its tree with the mended clock repair (C-3); it was stopped after global
+routing for R-11, which goes on from R-9's placement with the clock-gate skew pass and was in global
+routing when these figures were written. R-10, a slice run with the current flow, routed with no
+violations and stopped in its ECO stage.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -34,14 +36,14 @@ its tree-stage figures are below. R-8, the run before it, was stopped in global 
 | slice cells | about 22,000 | 21,334 synthesized, 31,216 placed and routed (2,954 hold buffers, 4,482 placement buffers, 2,725 slew, capacitance, long-wire and setup repair cells, 948 clock tree cells, 178 port buffers, 149 tie cells) | R-7 (`scripts/count_cells.py`) |
 | top's own cells | about 18,000 | 29,447 synthesized: dispatch crossbar 14,257 (its 32 landing entries of 128 bits are 4,096 flops), request crossbar 7,034, ingress ports 4,784, completion crossbar and ports 1,956, register port 855 | R-3 (`scripts/count_cells.py`) |
 | slice setup / hold slack, all corners and modes | >= 0 | +105.2 ps (SS, func) / +7.5 ps (FF), met | R-7 sign-off run |
-| top setup / hold slack | >= 0 | -122.9 ps (SS, func) / -59.9 ps (FF), missed; T-2 after global routing, flow's own mode: setup -13.4 ps, hold +0.01 ps; R-9 after its tree, flow's own mode: setup -91.8 ps on 21 endpoints, worst a dispatch channel's clock-gate enable, hold +0.002 ps after 2,386 hold buffers | R-3 sign-off run; T-2; R-9 |
+| top setup / hold slack | >= 0 | -122.9 ps (SS, func) / -59.9 ps (FF), missed; T-2 after global routing, flow's own mode: setup -13.4 ps, hold +0.01 ps; R-9 after global routing, flow's own mode: setup -41.5 ps on 5 dispatch load-gate enables, hold +0.05 ps; R-11 after its tree, flow's own mode: setup -34.6 ps on 32 endpoints, hold +0.01 ps (a fresh read of its database: -27.8 ps / -46.3 ps) | R-3 sign-off run; T-2; R-9; R-11 |
 | slice utilization | 53% (routed) | 51.93%, met | R-7 (`check_targets.py`) |
 | die area | slice <= 13,618 um2, top <= 201,246 um2 | slice 13,617.7 um2 (100.872 x 135 um), met; top 511.92 x 393.12 um (201,246 um2) placed, not yet routed | R-7, R-8 |
 | channels between slices | <= 12 um | 11.88 um, routed top | R-3 |
 | SLVT share | <= 35% of cells | slice 6.06%, top 8.72%, both routed | R-7, R-3 |
 | data slew | <= 60 ps | slice: no pin over, met; top: 2,740 pins over at SS, missed | R-7, R-3 |
 | clock slew at every clock-tree pin | <= 40 ps at SS, TT and FF in both modes | slice: no pin over, worst 34.7 ps, met; top: 2,192 over at SS, worst 257.1 ps, missed (R-3); R-9's tree: no net over 32 ps after 18 rounds of repair, and after the tree stage 1 pin over 40 ps (46.2 ps) on the placement estimate, not yet routed | R-7, R-3, R-9 |
-| clock trunks on M5-M6 (slice), M6-M7 (top) | no exceptions | slice: 134 segments off M5-M6; top: 311 off M6-M7; missed | R-7, R-3 |
+| clock trunks on M5-M6 (slice), M6-M7 (top) | no exceptions | slice: 134 segments off M5-M6 (R-7), 67 in R-10's routed slice before its ECO stopped; top: 311 off M6-M7; missed | R-7, R-10, R-3 |
 | static IR drop | 0.5% slice + 1.5% top | slice 0.32%, top 1.23%, 1.55% together, met; the top was built on an older slice | R-7, R-3 |
 | scan shift through every chain | pass | slice: 4 chains pass; top: 37 chains pass | R-7, R-3 |
 | four-state simulation, no control output unknown after reset | pass | pass | CI |
@@ -120,12 +122,13 @@ both levels with its testbench, coverage and mutants above their bars at both le
 GDS on its 53% outline with SIGNOFF PASS (R-7), setup, hold, data slew and clock slew met at every corner and mode,
 51.93% utilization, 6.06% SLVT and its four scan chains flushed; the top's scan chains, all 37 flushed in
 R-3; channels (11.88 um) and the top's SLVT share (8.72%) in R-3; the hand-off scripts (`make handoff`),
-run on R-4's slice and a copy of R-3's top; CI at 14 min 18 s on six threads (commit 62e05c5, clean clone, beside one flow run of eight threads).
+run on R-4's slice and a copy of R-3's top; CI at 14 min 18 s on six threads (commit 62e05c5, clean clone, beside one flow run of eight threads), and at 26 min 4 s on four threads beside three flow runs (commit ec76232).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
 * the slice's clock trunk layers, 134 segments off M5-M6 (R-7); the trunk spacing rule and guide copies
-  committed since halved them on a rerouted copy of R-4 and are not yet in a slice of record;
+  committed since took R-10's routed slice to 67, the longest 3.6 um, but R-10's ECO stage stopped with a
+  pin that the router could not reach (DRT-1231), so they are not yet in a slice of record;
 * every figure of the routed top (R-3): setup, hold, data and clock slew, port skew, trunk layers, four
   router markers at the south pins, the power grid's via stacks (DRC) and flat timing. The fixes for the
   pins, the via stacks, the scan enable, the tree's leaves and hold (chains ordered along the tree) are
@@ -137,16 +140,18 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   repair ended with no net over 32 ps in 18 rounds and kept the register clock arrivals at SS at 735.8 to
   952.3 ps (R-8: 853.5 to 1,143.3 ps); hold then closed in the tree stage. Routed figures are not yet in;
 * the top's clock-gate enables: each gate's clock arrives before its registers' by the depth of the tree
-  under it (C-2, C-3), and the dispatch crossbar's four load gates, whose enables come from the budgeted
-  dispatch ready inputs, missed setup by up to 77.6 ps after R-9's tree (fresh read of its database);
+  under it (C-2, C-3). The clock-gate skew pass delays a gate and its registers together where the paths
+  that they launch leave room: R-11's tree stage closed setup at -34.6 ps where R-9's closed at -91.8 ps,
+  and a fresh read of its database gives -27.8 ps at an ingress entry gate (R-9: -77.6 ps at a dispatch
+  load gate);
 * the IR split with R-7's slice beneath a top of record, and the top of record itself on the 53% outline:
-  R-9 on R-7's views was in global routing when these figures were written.
+  R-11 on R-7's views was in global routing when these figures were written.
 
 The top's detailed routing is being cut down at its cause (C-2): the router's violations sit in the dense
 clumps of the spine, where the placer packs the entries to a density of 0.55 although the top's cells
 cover a tenth of the spine. Global routing now derates M2 by 0.5 and M3 by 0.35 (first iteration on T-2's
-tree: 13,726 violations against 17,857), and the next top run places at 0.35 (densest 10 um square 0.65 to
-0.43, placed WNS +4.9 ps in a trial).
+tree: 13,726 violations against 17,857), and R-9 and R-11 place at 0.35 (densest 10 um square 0.65 to
+0.43, placed WNS +4.9 ps in a trial). No top placed at 0.35 has been through detailed routing yet.
 
 Release 1.0 has not been made. It waits for a `make signoff` run from a clean checkout that builds both
 levels of record, and the README will then name its commit and the block's state.
