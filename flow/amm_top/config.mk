@@ -122,6 +122,11 @@ export CLOCK_PORT_DRIVER = BUFx24_ASAP7_75t_L
 # buffer far enough to leave the area over a slice.
 export CLOCK_TRUNK_LAYERS = M6-M7
 export PRE_GLOBAL_ROUTE_TCL = $(AMM_FLOW_DIR)/global_route.tcl
+# R-11's global routing stopped after the stock 30 rounds of rip-up with 21 overflows left, at gcells over
+# the corners of the slices where nets from the spine turn into the channels (u_slice1's corner at 214.3,
+# 136.2 um); its congestion reports shrank from 110 KB after 5 rounds to 0.6 KB after 30, and R-9 on the
+# same placement needed 15. The top allows 50.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/clock_trunk_guides.tcl
 
 # Detailed route and final
