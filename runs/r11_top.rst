@@ -56,3 +56,13 @@ Clock-gate enables missing                  7 of 90, worst -77.6    10 of 90, wo
 The worst enables are now entry gates of the ingress ports (-23.9 to -27.8 ps), no longer the dispatch
 crossbar's load gates. The stage's own closing hold figure and the fresh read differ in both runs; the
 cause was not traced, and global routing repairs hold again.
+
+Global routing
+--------------
+
+The first attempt (commit ec76232, the stock 30 rounds of rip-up) stopped with ``GRT-0116`` after 14 min 44
+s, with 21 overflows left on M6 and M7 (total wire 1,071,254 um). The last congestion report names gcells
+over the corners of the slices, such as the one at (214.32, 136.23) um inside the top-right corner of
+``u_slice1``, where nets from the spine's cells above the slice turn into the channel on its right. The
+reports shrank from 110 KB after 5 rounds to 0.6 KB after 30, and R-9's routing of the same placement had
+ended without overflow after 15. Commit f7523f4 allows 50 rounds, and the stage was started again.
