@@ -7,6 +7,14 @@ views of R-7's routed slice and the locked outline (511.92 x 393.12 um). Against
 ``PLACE_DENSITY = 0.35`` (C-2) and runs the clock repair that rebuilds the timing graph after each round
 (C-3). A slice run (R-10) shared the machine from global placement on.
 
+.. image:: images/amm_top_placed_r9.png
+   :width: 500
+
+The placed top, its cells coloured by unit (``make top-report``, which also read the placed timing)::
+
+    setup at slow corner (derated): WNS 4.9 ps, TNS 0.0 ps, 0 violating endpoints
+    spine 60290 um2, cells 6559 um2, 48568 cells, 10.9%
+
 =====================  ==========  ============================================================
 Stage                  Time (s)    Result
 =====================  ==========  ============================================================
