@@ -51,5 +51,9 @@ detailed route then stopped in the second iteration with::
 
     [ERROR DRT-1231] Pin u_tracker.g_entry\[4\].stored_window\[4\]$_DFF_P_/SI does not have access point
 
-The cause was not traced in this session. A slice built by ``make signoff`` from a clean checkout runs the
-same ECO stage, so this stop has to be mended before the release run.
+The stage was run once more on the same routed database, with the ECO's legalizer given the flow's
+padding of its detailed placement (a scratch change to ``eco.tcl``, not committed). It added the same 84
+cells and stopped at the same pin in the same iteration (violations 1,665 after the first iteration and
+1,104 after the second), so padding is not the cause. The cause was not traced in this session. A slice
+built by ``make signoff`` from a clean checkout runs the same ECO stage, so this stop has to be mended
+before the release run.
