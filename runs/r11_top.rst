@@ -66,3 +66,11 @@ over the corners of the slices, such as the one at (214.32, 136.23) um inside th
 ``u_slice1``, where nets from the spine's cells above the slice turn into the channel on its right. The
 reports shrank from 110 KB after 5 rounds to 0.6 KB after 30, and R-9's routing of the same placement had
 ended without overflow after 15. Commit f7523f4 allows 50 rounds, and the stage was started again.
+
+The second attempt routed with no overflow after 33 extra rounds, 1,068,875 um of wire. Slew repair on the
+global routes inserted 1,107 buffers in 733 nets (856 s). Setup repair began at -198.2 ps on 299 endpoints
+(R-9: -176.2 ps on 554), worst ``u_request_xbar.gen_slice[1].spine_data[125]`` (a data input, not a clock
+gate's enable), and stood at -60.9 ps after 870 iterations when this record was written (R-9 ended at
+-41.5 ps on 5 endpoints). The session's stop ends the stage; the next session runs it again from R-11's
+tree. R-9's global-route database and logs are kept outside the checkout, for a comparison of the two
+before either goes on to detailed routing.

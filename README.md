@@ -24,8 +24,9 @@ commit. Slacks rest on typical-only memory views derated 10%, so they are estima
 is R-7. The last routed top is R-3, built on the first routed slice's views before the closure fixes; T-2,
 a trial top on R-4's views with those fixes, routed with no violations. R-9 placed the top on R-7's views
 and the locked outline and built its tree with the mended clock repair (C-3); it was stopped after global
-routing for R-11, which goes on from R-9's placement with the clock-gate skew pass and was in global
-routing when these figures were written. R-10, a slice run with the current flow, routed with no
+routing for R-11, which goes on from R-9's placement with the clock-gate skew pass; R-11's global routing
+had no overflow and its setup repair stood at -60.9 ps when these figures were written (R-9 ended its
+global routing at -41.5 ps). R-10, a slice run with the current flow, routed with no
 violations and stopped in its ECO stage.
 
 | target | required | measured | run |
