@@ -39,6 +39,7 @@ C-3    amm_top     clock tree, trials   -212.5       n/a        -179.4  n/a     
 R-9    amm_top     global route, stop   -41.5        -136.3     +0.05   0         n/a   on R-7's views, density 0.35
 R-10   amm_slice   ECO, failed          +13.7        0          +7.9    0         0     67 trunk segments off M5-M6
 R-11   amm_top     clock tree           -34.6        -333.7     +0.0    n/a       n/a   R-9's placement, clock-gate skew
+D-1    amm_top     grid, sign-off deck  n/a          n/a        n/a     n/a       0     floorplan GDS, 416 windows
 =====  ==========  ===================  ===========  =========  ======  ========  ====  =========================
 
 Records: `M-1 <m1_protocol_models.rst>`_, `B-1 <b1_latency.rst>`_, `B-2 <b2_reset_gating.rst>`_,
@@ -47,4 +48,4 @@ Records: `M-1 <m1_protocol_models.rst>`_, `B-1 <b1_latency.rst>`_, `B-2 <b2_rese
 `R-2 <r2_top_tree.rst>`_, `R-3 <r3_top_routed.rst>`_, `R-4 <r4_slice_outline.rst>`_,
 `R-5 <r5_top_stopped.rst>`_, `E-1 <e1_slice_eco.rst>`_,
 `R-6 <r6_top.rst>`_, `C-1 <c1_clock_repair.rst>`_, `R-7 <r7_slice.rst>`_, `T-2 <t2_top_trial.rst>`_, `R-8 <r8_top.rst>`_,
-`C-2 <c2_top_tree.rst>`_, `C-3 <c3_clock_repair_graph.rst>`_, `R-9 <r9_top.rst>`_, `R-10 <r10_slice.rst>`_, `R-11 <r11_top.rst>`_.
+`C-2 <c2_top_tree.rst>`_, `C-3 <c3_clock_repair_graph.rst>`_, `R-9 <r9_top.rst>`_, `R-10 <r10_slice.rst>`_, `R-11 <r11_top.rst>`_, `D-1 <d1_top_grid_drc.rst>`_.
