@@ -57,3 +57,28 @@ cells and stopped at the same pin in the same iteration (violations 1,665 after 
 1,104 after the second), so padding is not the cause. The cause was not traced in this session. A slice
 built by ``make signoff`` from a clean checkout runs the same ECO stage, so this stop has to be mended
 before the release run.
+
+The ECO stage again, with the router's stop handled
+---------------------------------------------------
+
+Two more runs of the stage on the same routed database (the first at eight threads, the second at six),
+with a retry in ``eco.tcl`` that reads the pin from the router's log, destroys wires and routes again:
+
+* Destroying only the named pin's net (the first form of the retry): the first attempt stopped as before
+  at ``stored_window[4]/SI`` (net ``_02325_``); the second stopped in its own second iteration at the next
+  flop of the same column, ``u_tracker.g_entry[4].stored_window[0]/SI`` (net ``_02327_``, which is that
+  chain's next link). Each attempt cost about 45 minutes before it stopped. This run was ended by hand in
+  its third attempt.
+* A scratch probe of the repaired database before the route (the stage's script up to its route, then a
+  listing) found no added or resized cell within 6 um along the row and two rows up or down from either
+  flop (both at x = 52.434 um, y = 76.95 and 77.76 um), and the router's pin access step had reported
+  ``#stdCellPinNoAp = 0``. A standalone ``pin_access`` in the probe also left no signal pin without a
+  preferred access point. The access point is lost later, on a net that kept its wires, in an area where
+  nothing was edited; the cause inside the router was not traced further.
+* The committed form destroys the wires of every net on a cell within 10 um of the named pin's cell
+  (``ECO_ACCESS_BOX``) and routes again, at most three attempts (``ECO_ROUTE_ATTEMPTS``). At six threads the
+  first attempt stopped at the same pin in the same iteration (1,665 and 1,104 violations after the first
+  two, as at eight threads); the retry destroyed the wires of 2,339 nets and routed again: 3,844 violations
+  after its first iteration, 2,114 after its second.
+  The retry passed the second iteration, where every earlier attempt had stopped, with 2,096
+  violations.

@@ -70,7 +70,50 @@ ended without overflow after 15. Commit f7523f4 allows 50 rounds, and the stage 
 The second attempt routed with no overflow after 33 extra rounds, 1,068,875 um of wire. Slew repair on the
 global routes inserted 1,107 buffers in 733 nets (856 s). Setup repair began at -198.2 ps on 299 endpoints
 (R-9: -176.2 ps on 554), worst ``u_request_xbar.gen_slice[1].spine_data[125]`` (a data input, not a clock
-gate's enable), and stood at -60.9 ps after 870 iterations when this record was written (R-9 ended at
--41.5 ps on 5 endpoints). The session's stop ends the stage; the next session runs it again from R-11's
-tree. R-9's global-route database and logs are kept outside the checkout, for a comparison of the two
-before either goes on to detailed routing.
+gate's enable), and stood at -60.9 ps after 870 iterations when the session's stop ended the stage.
+
+The third attempt (``make amm_top-route`` at commit 97ca6f4, eight threads, from R-11's tree) ran the whole
+stage again: 8,257 s, of which global routing took 919 s, slew repair 1,043 s and timing repair 5,722 s.
+For its first hour it shared the machine with a 15-worker DRC run (D-1), so its time is not comparable
+with R-9's 4,284 s. Routing and slew repair repeated the second attempt exactly (no overflow after 33
+rounds, 1,068,875 um, 1,107 buffers in 733 nets), as a pinned thread count should.
+
+==========================================  ======================  ======================
+Figure (stage log)                          R-9                     R-11
+==========================================  ======================  ======================
+Extra rip-up rounds to no overflow          15                      33
+Wire length                                 1,063,652 um            1,068,875 um
+Slew repair                                 1,055 buffers, 719 nets 1,107 buffers, 733 nets
+Setup repair start                          -176.2 ps, 554 ends     -198.2 ps, 299 ends
+Setup repair end (``RSZ-0062``)             -41.5 ps, 5 ends        -20.2 ps, 3 ends
+Worst endpoint at the end                   dispatch load gate ENA  ``u_completion_port1`` entry 3 gate ENA
+Buffers removed / inserted / resized        not read                230 / 57 / 245
+Hold endpoints, hold buffers                487, 826                405, 936
+Hold at the end                             +0.050 ps               +0.012 ps
+==========================================  ======================  ======================
+
+Setup repair held the spine data input at -60.9 to -60.5 ps from iteration 820 to about 1,200; the
+pass after it (the rows marked ``+`` in the log, from iteration 1,280) stood at -20.2 ps on a completion
+port's entry gate. The design area after the stage is 119,366 um2 (60% of the core, macros
+included).
+
+Detailed routing
+----------------
+
+The route stage followed in the same ``make`` run, at eight threads. Pin access took 4 min 3 s. The first
+iteration took 72 min 5 s (9 h 9 min of CPU, so the eight threads were busy) and left 14,451 violations
+(R-3: 18,143) on 950,795 um of wire and 654,819 vias, at a peak of 25.4 GB::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    115      0     36      0     37      0    157      0
+    EOL                  0    778      0    111      0     56      0      9      0     34      0     20
+    Metal Spacing      322    385      0    792      0    203      0     91      0    290      0    185
+    Recheck             13   1809      0   1039      0    286      0     83      0     19      0      2
+    Short                0   1103     60    279      4    141      1     16      3    178      6     35
+    eolKeepOut           0   4821      0    436      0    280      0     27      0    129      0     60
+
+M2 holds 8,896 of them, most end-of-line keep-out. R-10's slice took 17 min 39 s for its first iteration
+at the same thread count, with 8,719 violations and 157,957 um of wire at the end of its route: the top's
+iteration took four times as long with 1.7 times the violations and six times the wire. The stage was stopped with the session in its second iteration, so R-11 has
+no routed database; its global-route database is kept in the build folder, from which the route stage can
+start again.

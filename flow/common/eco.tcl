@@ -172,6 +172,74 @@ puts "eco: $rerouted nets to route again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# The router can stop with DRT-1231 on a pin whose net kept its wires (R-10's slice, in its second
+# iteration: u_tracker.g_entry[4].stored_window[4]/SI, and once that net was routed again, the next flop of
+# the same column, stored_window[0]/SI). No added or resized cell lies within 6 um along the row or two
+# rows up or down from either, and the router's pin access step reported no pin without an access point, so
+# a neighbourhood of kept wires is at stake, not one net. The router names the pin only in its log, so each attempt's log is kept; the wires of every net on a
+# cell within ECO_ACCESS_BOX um of the named pin's cell are destroyed and the route runs again, at most
+# ECO_ROUTE_ATTEMPTS times. Any other error, or a DRT-1231 whose pin is not found, stops the stage.
+proc destroy_near {inst box} {
+    set dbu [$::block getDefUnits]
+    set reach [expr {round($box * $dbu)}]
+    set center [$inst getBBox]
+    set x0 [expr {[$center xMin] - $reach}]
+    set x1 [expr {[$center xMax] + $reach}]
+    set y0 [expr {[$center yMin] - $reach}]
+    set y1 [expr {[$center yMax] + $reach}]
+    set destroyed 0
+    foreach other [$::block getInsts] {
+        set b [$other getBBox]
+        if {[$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1} {
+            continue
+        }
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr destroyed
+            }
+        }
+    }
+    return $destroyed
+}
+
+proc route_changed_nets {route_args} {
+    set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 3}]
+    set box [expr {[info exists ::env(ECO_ACCESS_BOX)] ? $::env(ECO_ACCESS_BOX) : 10}]
+    for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+        set log $::env(LOG_DIR)/5_4_eco_route_$attempt.log
+        if {![catch {tee -file $log [list log_cmd detailed_route {*}$route_args]} message]} {
+            puts "eco: detailed route done at attempt $attempt"
+            return
+        }
+        if {$message ne "DRT-1231"} {
+            error "eco: detailed route stopped with $message at attempt $attempt, see $log"
+        }
+        set handle [open $log]
+        set text [read $handle]
+        close $handle
+        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
+        if {$pins eq ""} {
+            error "eco: DRT-1231 without a pin in $log"
+        }
+        foreach {line pin} $pins {
+            set slash [string last / $pin]
+            set inst [$::block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco: no instance for pin $pin"
+            }
+            set destroyed [destroy_near $inst $box]
+            puts "eco: attempt $attempt stopped at $pin without access point; $destroyed nets within $box um are routed again"
+        }
+    }
+    error "eco: detailed route stopped with DRT-1231 in all $attempts attempts"
+}
+
 # Route the changed nets. The router keeps every net that still has its wires through its first three passes.
 if {$rerouted > 0} {
     set thread_count $::env(NUM_CORES)
@@ -185,7 +253,7 @@ if {$rerouted > 0} {
     append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
     append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
     puts "eco: detailed route on $thread_count threads"
-    log_cmd detailed_route {*}$route_args
+    route_changed_nets $route_args
     set violations [detailed_route_num_drvs]
     if {$violations > 0} {
         error "eco: the router left $violations violations, see $::env(REPORTS_DIR)/5_4_eco_drc.rpt"

@@ -24,9 +24,9 @@ commit. Slacks rest on typical-only memory views derated 10%, so they are estima
 is R-7. The last routed top is R-3, built on the first routed slice's views before the closure fixes; T-2,
 a trial top on R-4's views with those fixes, routed with no violations. R-9 placed the top on R-7's views
 and the locked outline and built its tree with the mended clock repair (C-3); it was stopped after global
-routing for R-11, which goes on from R-9's placement with the clock-gate skew pass; R-11's global routing
-had no overflow and its setup repair stood at -60.9 ps when these figures were written (R-9 ended its
-global routing at -41.5 ps). R-10, a slice run with the current flow, routed with no
+routing for R-11, which goes on from R-9's placement with the clock-gate skew pass. R-11's global routing
+had no overflow and ended its repair at -20.2 ps of setup on 3 endpoints and +0.012 ps of hold (R-9: -41.5
+ps and +0.050 ps); its detailed routing was stopped with the session, before it ended. R-10, a slice run with the current flow, routed with no
 violations and stopped in its ECO stage.
 
 | target | required | measured | run |
@@ -37,7 +37,7 @@ violations and stopped in its ECO stage.
 | slice cells | about 22,000 | 21,334 synthesized, 31,216 placed and routed (2,954 hold buffers, 4,482 placement buffers, 2,725 slew, capacitance, long-wire and setup repair cells, 948 clock tree cells, 178 port buffers, 149 tie cells) | R-7 (`scripts/count_cells.py`) |
 | top's own cells | about 18,000 | 29,447 synthesized: dispatch crossbar 14,257 (its 32 landing entries of 128 bits are 4,096 flops), request crossbar 7,034, ingress ports 4,784, completion crossbar and ports 1,956, register port 855 | R-3 (`scripts/count_cells.py`) |
 | slice setup / hold slack, all corners and modes | >= 0 | +105.2 ps (SS, func) / +7.5 ps (FF), met | R-7 sign-off run |
-| top setup / hold slack | >= 0 | -122.9 ps (SS, func) / -59.9 ps (FF), missed; T-2 after global routing, flow's own mode: setup -13.4 ps, hold +0.01 ps; R-9 after global routing, flow's own mode: setup -41.5 ps on 5 dispatch load-gate enables, hold +0.05 ps; R-11 after its tree, flow's own mode: setup -34.6 ps on 32 endpoints, hold +0.01 ps (a fresh read of its database: -27.8 ps / -46.3 ps) | R-3 sign-off run; T-2; R-9; R-11 |
+| top setup / hold slack | >= 0 | -122.9 ps (SS, func) / -59.9 ps (FF), missed; T-2 after global routing, flow's own mode: setup -13.4 ps, hold +0.01 ps; R-9 after global routing, flow's own mode: setup -41.5 ps on 5 dispatch load-gate enables, hold +0.05 ps; R-11 after its tree, flow's own mode: setup -34.6 ps on 32 endpoints, hold +0.01 ps (a fresh read of its database: -27.8 ps / -46.3 ps); R-11 after global routing, flow's own mode: setup -20.2 ps on 3 endpoints, hold +0.012 ps | R-3 sign-off run; T-2; R-9; R-11 |
 | slice utilization | 53% (routed) | 51.93%, met | R-7 (`check_targets.py`) |
 | die area | slice <= 13,618 um2, top <= 201,246 um2 | slice 13,617.7 um2 (100.872 x 135 um), met; top 511.92 x 393.12 um (201,246 um2) placed, not yet routed | R-7, R-8 |
 | channels between slices | <= 12 um | 11.88 um, routed top | R-3 |
@@ -146,13 +146,19 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   and a fresh read of its database gives -27.8 ps at an ingress entry gate (R-9: -77.6 ps at a dispatch
   load gate);
 * the IR split with R-7's slice beneath a top of record, and the top of record itself on the 53% outline:
-  R-11 on R-7's views was in global routing when these figures were written.
+  R-11 on R-7's views went through global routing and was stopped in detailed routing with its session;
+* the power grid's via stacks in a routed top (`amm_top:drc`). The top's floorplan, streamed to GDS with
+  the slices merged, had no judged marker in 416 of 2,080 windows of the sign-off deck (D-1; R-3: 28,041
+  markers in 339 of 1,692).
 
 The top's detailed routing is being cut down at its cause (C-2): the router's violations sit in the dense
 clumps of the spine, where the placer packs the entries to a density of 0.55 although the top's cells
 cover a tenth of the spine. Global routing now derates M2 by 0.5 and M3 by 0.35 (first iteration on T-2's
 tree: 13,726 violations against 17,857), and R-9 and R-11 place at 0.35 (densest 10 um square 0.65 to
-0.43, placed WNS +4.9 ps in a trial). No top placed at 0.35 has been through detailed routing yet.
+0.43, placed WNS +4.9 ps in a trial). R-11, placed at 0.35, began detailed routing with 14,451 violations
+after its first iteration (R-3: 18,143), most of them M2 end-of-line keep-out (4,821), but that iteration
+took 72 minutes on eight threads for 950,795 um of wire, and the stage had not ended when the session
+stopped it.
 
 Release 1.0 has not been made. It waits for a `make signoff` run from a clean checkout that builds both
 levels of record, and the README will then name its commit and the block's state.
