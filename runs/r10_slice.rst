@@ -81,4 +81,14 @@ with a retry in ``eco.tcl`` that reads the pin from the router's log, destroys w
   two, as at eight threads); the retry destroyed the wires of 2,339 nets and routed again: 3,844 violations
   after its first iteration, 2,114 after its second.
   The retry passed the second iteration, where every earlier attempt had stopped, with 2,096
-  violations.
+  violations, then 1,118 after the fourth and 1,104 from the fifth to the 64th, where the router ended
+  and the stage stopped on its own check (``eco: the router left 1104 violations``). So the retry mends the
+  stop, but the stage still fails.
+* The 1,104 markers left (``5_4_eco_drc.rpt``) are the same count as the first attempt's after its second
+  iteration: 499 M1 and 570 M2 metal spacing, 16 on M3, and a few end-of-line, short and cut markers. They
+  lie all over the slice, and the first ones read name leaf clock nets against VDD, such as
+  ``clknet_5_16__leaf_core_clk_regs`` at (25.72, 89.88) um on M1 and M2. R-10's route stage ended with 0
+  violations on the same nets, and R-7's ECO cleared its 987 first-iteration markers, so these come from
+  how the ECO's route reads the kept clock wires; the cause was not traced in this session. The flow's
+  final steps that the scratch script ran after the failed stage used the route stage's database and are
+  not a result.

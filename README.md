@@ -131,7 +131,8 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   committed since took R-10's routed slice to 67, the longest 3.6 um, but R-10's ECO stage stopped with a
   pin that the router could not reach (DRT-1231), so they are not yet in a slice of record. The ECO stage
   now destroys the wires around such a pin and routes again; R-10's retry passed the iteration where every
-  earlier attempt had stopped, and its end is not yet in;
+  earlier attempt had stopped, but its route ended with 1,104 spacing markers, mostly M1 and M2 beside leaf
+  clock nets, so the ECO stage still fails there;
 * every figure of the routed top (R-3): setup, hold, data and clock slew, port skew, trunk layers, four
   router markers at the south pins, the power grid's via stacks (DRC) and flat timing. The fixes for the
   pins, the via stacks, the scan enable, the tree's leaves and hold (chains ordered along the tree) are
