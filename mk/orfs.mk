@@ -2,7 +2,9 @@
 
 # A level sets NAME_CONFIG (its ORFS design config), NAME_WORK (its build folder) and NAME_ARGS (settings for
 # make's command line), with NAME_FILES.STAGE for files that a stage reads beyond those its settings name,
-# then calls $(eval $(call orfs_block,NAME)). That gives a target NAME-STAGE for each stage below.
+# then calls $(eval $(call orfs_block,NAME)). NAME_ARGS.STAGE adds settings to one stage only (they follow
+# NAME_ARGS on make's command line, so they win) and count in that stage's manifest alone. That gives a
+# target NAME-STAGE for each stage below.
 
 # Each stage has a manifest of its settings and the hash of every file it reads, rewritten only when its
 # content changes. A stage reruns when its manifest or the stage before it is newer than its stamp, so a
@@ -78,7 +80,7 @@ $$($(1)_STAMPS)/$(2).inputs: FORCE $$(if $$(orfs_before.$(2)),$$($(1)_STAMPS)/$$
 	@$$(PYTHON) flow/common/stage_inputs.py --stage $$(orfs_group.$(2)) --config $$($(1)_CONFIG) \
 	    --skip $$(orfs_skip.$(2)) --file $$($(1)_FILES.$(2)) $$(orfs_files.$(2)) --tool "$$(orfs_tool.$(2))" \
 	    $$(if $$(orfs_before.$(2)),--previous $$($(1)_STAMPS)/$$(orfs_before.$(2)).inputs) \
-	    -- $$($(1)_ORFS_ARGS) > $$@.new
+	    -- $$($(1)_ORFS_ARGS) $$($(1)_ARGS.$(2)) > $$@.new
 	@if cmp -s $$@.new $$@ && [ -f $$($(1)_RESULTS)/$$(orfs_result.$(2)) ]; then \
 	    rm $$@.new; \
 	else \
@@ -88,7 +90,7 @@ $$($(1)_STAMPS)/$(2).inputs: FORCE $$(if $$(orfs_before.$(2)),$$($(1)_STAMPS)/$$
 $$($(1)_STAMPS)/$(2).done: $$($(1)_STAMPS)/$(2).inputs $$(if $$(orfs_before.$(2)),$$($(1)_STAMPS)/$$(orfs_before.$(2)).done)
 	@echo "$(1) $(2): running $$(orfs_steps.$(2))"
 	@start=$$$$(date +%s); \
-	$$(ORFS_MAKE) $$($(1)_ORFS_ARGS) $$(orfs_steps.$(2)) > $$($(1)_WORK)/$(2).log 2>&1 \
+	$$(ORFS_MAKE) $$($(1)_ORFS_ARGS) $$($(1)_ARGS.$(2)) $$(orfs_steps.$(2)) > $$($(1)_WORK)/$(2).log 2>&1 \
 	    || { grep -E 'ERROR|Error' $$($(1)_WORK)/$(2).log | tail -10; echo "$(1) $(2): failed, see $$($(1)_WORK)/$(2).log"; exit 1; }; \
 	echo "$(1) $(2): done in $$$$(( $$$$(date +%s) - start )) s"
 	@touch $$@

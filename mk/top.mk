@@ -10,6 +10,12 @@ SLICE_VIEWS ?= $(BUILD)/amm_slice/views
 amm_top_ARGS = NUM_CORES=8 PLATFORM_TCL=flow/common/session.tcl SLICE_VIEWS=$(abspath $(SLICE_VIEWS)) \
     DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
 
+# Detailed routing is most of the top's run time and scales with threads (R-11's first iteration kept eight
+# threads busy for 72 min), so the route and ECO stages take 13 of the machine's 15 cores. The count is pinned,
+# since the router's result depends on it, and it counts in those two stages' manifests only.
+amm_top_ARGS.route = NUM_CORES=13
+amm_top_ARGS.eco = NUM_CORES=13
+
 # Files that no setting names: the constraints and what they source, and the outline that the floorplan
 # scripts source
 amm_top_FILES.floorplan = constraints/amm_top.func.sdc flow/common/longlife.tcl /opt/signoff/sdc.tcl \
