@@ -92,3 +92,36 @@ with a retry in ``eco.tcl`` that reads the pin from the router's log, destroys w
   how the ECO's route reads the kept clock wires; the cause was not traced in this session. The flow's
   final steps that the scratch script ran after the failed stage used the route stage's database and are
   not a result.
+
+The 1,104 markers traced
+------------------------
+
+Scratch probes on R-10's route-stage database (``5_3_fillcell.odb``, the one the ECO stage starts from),
+each in a session of its own at two threads:
+
+* The markers against the nets' rules: the slice has 241 nets with a non-default rule (154 given the trunk rule by
+  ``clock_layers.tcl`` in the global-route stage, the rest the tree builder's own). Of the 1,082 metal-spacing markers left by the ECO
+  route, 1,071 name one of those nets, 698 of them against VDD or VSS. Of the other 33 markers, 10 are
+  metal spacing against a supply, 10 shorts, 11 end-of-line and one recheck.
+* The router on the routed database with nothing changed (fillers removed as the ECO stage does, the
+  slice's routing layers set, ``detailed_route -droute_end_iter 1``): its first iteration read 1,070
+  violations on a database whose route stage had ended with 0 (probe stopped in its second iteration, so
+  no marker file).
+* The sign-off deck on the same routed database: the scratch final steps of the last session had written
+  its GDS from the route stage's database, and ``signoff run --only drc -j 2`` on a scratch copy of
+  ``signoff/amm_slice.toml`` naming those files passed (``PASS drc 3 of 3 items passed, 1012 s``; the deck
+  ran on 36 of the die's 154 windows). 586 of the 1,071 ruled-net markers lie inside those 36 windows
+  (bounding box of each window's V1 shapes), and the deck judged none of them.
+
+So the markers are the router's reading of the rule on wires that it laid itself: near a pin the router
+narrows a net with a rule to the default width and spacing (``AUTO_TAPER_NDR_NETS``, on by default), the
+database does not keep which shapes were narrowed, and read back the pin's via beside a supply rail is
+held to the rule's double spacing, which it cannot meet where the pin sits. The router does not rip up
+those vias, so the count stood still from the fifth iteration. R-7's slice had no trunk rule beyond the
+tree builder's (``clock_layers.tcl`` gave its rule to every trunk in commit a3b45c4, after R-7), which fits
+its ECO clearing its 987.
+
+The fix (``flow/common/eco.tcl``): when the ECO routes anything, it first destroys the wires of every net
+with a rule, so the router builds them again in the same session from their kept guides and narrows them
+at their pins itself. On the top, whose 1,288 trunk nets all carry a rule (1,002 of them from ``clock_layers.tcl``,
+R-11's global-route log), the same applies.

@@ -114,6 +114,77 @@ iteration took 72 min 5 s (9 h 9 min of CPU, so the eight threads were busy) and
 
 M2 holds 8,896 of them, most end-of-line keep-out. R-10's slice took 17 min 39 s for its first iteration
 at the same thread count, with 8,719 violations and 157,957 um of wire at the end of its route: the top's
-iteration took four times as long with 1.7 times the violations and six times the wire. The stage was stopped with the session in its second iteration, so R-11 has
-no routed database; its global-route database is kept in the build folder, from which the route stage can
-start again.
+iteration took four times as long with 1.7 times the violations and six times the wire. That attempt was
+stopped with the session in its second iteration.
+
+The second attempt (commit 260cb7f) gave the top's route and ECO stages 13 threads of their own
+(``amm_top_ARGS.route``, counted in those stages' manifests only), so ``make amm_top-route`` started again
+from the kept global-route database without rerunning an earlier stage. The route stage took 10,995 s, of
+which detailed routing 2 h 58 min 33 s (33 h 10 min of CPU) at a peak of 29.3 GB:
+
+==========  ==========  ===========  =======================================
+Iteration   Violations  Time         R-3 (eight threads)
+==========  ==========  ===========  =======================================
+0           14,451      49 min 57 s  18,143, about 45 min with pin access
+1           2,175       71 min 49 s  3,608, about 55 min
+2           1,518       33 min 28 s  2,925, 26 min
+3           52          18 min 5 s
+4 to 5      2           2 min 43 s
+6           0           2 min 25 s   4 at the 64th
+==========  ==========  ===========  =======================================
+
+The first iteration left the same 14,451 violations at 13 threads as at eight, and took 50 minutes against
+72. The route ended with no violation on 949,699 um of wire (M2 234,705, M3 328,331, M4 221,384, M5
+101,100, M6 48,370, M7 15,808) and 647,689 vias. ``runs/images/amm_top_routed_r11.png`` is the routed
+database drawn without supply nets and fill (a scratch OpenROAD GUI script; the slices are their
+abstracts).
+
+Trunk layers on the routed database (``flow/common/check_clock_layers.tcl`` with ``CHECK_ODB`` set to
+``5_route.odb``, layers M6 M7, a scratch run)::
+
+    Clock nets: 2476 (1288 trunk, 1188 leaf, 0 without a load)
+    Trunk wire (um): M2 270.0, M3 616.4, M4 491.1, M5 338.9, M6 9918.9, M7 10608.1
+    Trunk pin access off the trunk layers (um): M2 238.9, M3 490.2, M4 430.6, M5 190.3
+    Trunk nets checked: 1288, unrouted: 0, exceptions: 190 segments
+    CLOCK LAYERS FAIL
+
+R-3 had 311 segments. The longest are on ``net126774`` (73.4 um of M5 and 34.4 um of M4), which joins the
+tree's repeater ``clock_repeater_3126780`` at (165.3, 138.2) um to a BUFx6f at (216.9, 75.9) um in the
+channel between the lower slices (``wire126752``: ``wire`` is the resizer's prefix for wire repeaters, and
+the tree stage runs with ``-repair_clock_nets``; which stage put it there was not read), and on
+``clock_clone_net_39`` (18.8 um of M5, 18.3 um of M3, 10.5 um of M2). The other 186 segments are under
+6 um; by layer 18 on M2, 61 on M3, 25 on M4 and 41 on M5. Their causes have not been read yet.
+
+The ECO stage then started from this database (``make amm_top-eco``, 13 threads). Its extraction of the
+routed top, read in the flow's mode, gave the routed figures before any repair::
+
+    eco: before, slow corner: 856 slew pins over the limit, worst setup 18.6 ps, worst hold 5.6 ps
+    eco: before, fast corner: 243 slew pins over the limit, worst setup 241.9 ps, worst hold -6.1 ps
+    eco: before: 0 capacitance and 0 fanout misses
+
+Setup is met on the routed top (R-3: -122.9 ps). The worst slew pins are scan-enable inputs of clock gates
+and flops (up to 342.1 ps at ``clone_1_u_reg_port.u_access_gate.u_icg/SE``) and the ``reg_rdata`` outputs
+(up to 323.0 ps), against the 60 ps limit.
+
+ECO stage
+---------
+
+The stage's repair session, from the log (``build/amm_top/eco.log``), on the extraction of the routed top
+for unchanged nets and the placement estimate for the nets that it builds:
+
+* Slew and capacitance, to 20% inside the limits (48 ps): ``RSZ-0034 Found 2108 slew violations``,
+  ``RSZ-0038 Inserted 2782 buffers in 1978 nets``, 271 cells resized. Of the 856 slow-corner pins over
+  60 ps before it, 433 were under 70 ps, 296 from 70 to 100 ps and 127 above 100 ps; by pin, 221 buffer
+  inputs, 106 scan enables, 97 outputs, 73 ``B1`` inputs.
+* Hold: 47 endpoints from -27.6 ps (the slew repair had taken the fast corner's -6.1 ps there) to +0.072 ps
+  with 39 buffers.
+* Setup: the slew repair took the slow corner's +18.6 ps to -103.1 ps on 245 endpoints, worst
+  ``u_dispatch_xbar.gen_landing[4].read_select[3]``; setup repair ended at -39.4 ps on 42 endpoints
+  (``RSZ-0062``), 297 cells resized, 34 buffers, 2 clones, 52 pin swaps, 731 s.
+* 2,857 cells added and 400 resized in all, legalized with the rest locked (largest move 34.6 um); 5,408
+  nets lost their wires for the route, and the 1,288 nets with a non-default rule were routed again with
+  them (the fix that R-10's record traces).
+
+So on the top the slew repair's margin costs more than it mends: 2,782 buffers for 856 pins over the limit,
+most of them by less than 10 ps, and 122 ps of setup, of which setup repair won back 64. The margin was set
+on R-4's slice, where the repair's estimate of the nets it builds read 18% under their extraction.

@@ -240,8 +240,31 @@ proc route_changed_nets {route_args} {
     error "eco: detailed route stopped with DRT-1231 in all $attempts attempts"
 }
 
+# The router narrows a net with a non-default rule to the default width and spacing near its pins, but the
+# routed database does not keep which of its shapes were narrowed. Read back, those shapes are checked at the
+# rule's double spacing: R-10's routed slice, clean when its route stage ended, read 1,070 violations in a
+# first iteration on the same database with nothing changed, and its ECO route stopped at 1,104 of which
+# 1,071 were metal spacing on a net with the rule (mostly a pin's via beside a supply rail), none of them
+# cleared from the fifth iteration to the 64th. The wires of every net with a rule are therefore destroyed
+# as well, so that the router builds them again in this session from their kept guides.
+proc destroy_ruled_nets {} {
+    set destroyed 0
+    foreach net [$::block getNets] {
+        if {[$net getNonDefaultRule] eq "NULL"} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    return $destroyed
+}
+
 # Route the changed nets. The router keeps every net that still has its wires through its first three passes.
 if {$rerouted > 0} {
+    puts "eco: [destroy_ruled_nets] nets with a non-default rule to route again"
     set thread_count $::env(NUM_CORES)
     set_thread_count $thread_count
     set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]

@@ -99,14 +99,17 @@ that fails prints the end of its log, and the checks after it do not run and cou
 ends with a table of the checks and their times and a line `N passed, N failed`.
 
 `CI_JOBS` sets the threads that the checks share, all cores by default, so on a shared machine you set it
-lower (`make test CI_JOBS=6`). The slice flow keeps its own thread count.
+lower (`make test CI_JOBS=6`). The flow keeps its own thread counts: eight per stage, and 13 for the top's
+detailed route and ECO stages (`amm_top_ARGS.route` and `amm_top_ARGS.eco` in `mk/top.mk`), which count in
+those stages' manifests only.
 
 `make signoff` builds both levels to GDS from a clean checkout, ECO stages included, runs `signoff` on
 each, then the project's own checks (clock-net layers, clock slew per pin, scan shift at both levels, the four-state
 simulation, flat timing per corner and mode, utilization, channels, SLVT share and the IR split). It takes
 hours and runs outside CI, and it ends by building the hand-off views. After detailed routing, an ECO stage
 (`flow/common/eco.tcl`) extracts the routed database, repairs slew, capacitance, hold and setup on it, and
-routes the changed nets again (run E-1).
+routes the changed nets again (run E-1), with every net that has a non-default rule, since the router
+cannot read back where it narrowed such a net at its pins (R-10's record).
 
 `make handoff` builds, for each level from its routed database, the GDS, the LEF abstract with the monitor
 keep-out left open, Liberty models at the slow, typical and fast corners, the gate-level and LVS
@@ -131,8 +134,10 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   committed since took R-10's routed slice to 67, the longest 3.6 um, but R-10's ECO stage stopped with a
   pin that the router could not reach (DRT-1231), so they are not yet in a slice of record. The ECO stage
   now destroys the wires around such a pin and routes again; R-10's retry passed the iteration where every
-  earlier attempt had stopped, but its route ended with 1,104 spacing markers, mostly M1 and M2 beside leaf
-  clock nets, so the ECO stage still fails there;
+  earlier attempt had stopped, but its route ended with 1,104 markers. 1,071 of them are metal spacing on
+  nets with a non-default rule, which the router also reads on its own routed database with nothing
+  changed and which the sign-off deck does not find (R-10's record): the router cannot read back where it
+  narrowed such a net at its pins. The ECO stage now routes those nets again too;
 * every figure of the routed top (R-3): setup, hold, data and clock slew, port skew, trunk layers, four
   router markers at the south pins, the power grid's via stacks (DRC) and flat timing. The fixes for the
   pins, the via stacks, the scan enable, the tree's leaves and hold (chains ordered along the tree) are
@@ -149,7 +154,12 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   and a fresh read of its database gives -27.8 ps at an ingress entry gate (R-9: -77.6 ps at a dispatch
   load gate);
 * the IR split with R-7's slice beneath a top of record, and the top of record itself on the 53% outline:
-  R-11 on R-7's views went through global routing and was stopped in detailed routing with its session;
+  R-11 on R-7's views was routed with no router violation (13 threads, 2 h 59 min of detailed routing).
+  Its extraction read +18.6 ps setup at the slow corner and -6.1 ps hold at the fast corner in the flow's
+  mode, with 856 and 243 pins over the 60 ps slew limit, and 190 trunk segments off M6-M7 (R-3: 311). Its
+  ECO stage, whose slew repair to 20% inside the limit added 2,782 buffers and left setup at -39.4 ps on
+  the estimate, was still routing when this session ended (R-11 record); no top has been through
+  `signoff` since R-3;
 * the power grid's via stacks in a routed top (`amm_top:drc`). The top's floorplan, streamed to GDS with
   the slices merged, had no judged marker in 416 of 2,080 windows of the sign-off deck (D-1; R-3: 28,041
   markers in 339 of 1,692).
@@ -159,9 +169,10 @@ clumps of the spine, where the placer packs the entries to a density of 0.55 alt
 cover a tenth of the spine. Global routing now derates M2 by 0.5 and M3 by 0.35 (first iteration on T-2's
 tree: 13,726 violations against 17,857), and R-9 and R-11 place at 0.35 (densest 10 um square 0.65 to
 0.43, placed WNS +4.9 ps in a trial). R-11, placed at 0.35, began detailed routing with 14,451 violations
-after its first iteration (R-3: 18,143), most of them M2 end-of-line keep-out (4,821), but that iteration
-took 72 minutes on eight threads for 950,795 um of wire, and the stage had not ended when the session
-stopped it.
+after its first iteration (R-3: 18,143), most of them M2 end-of-line keep-out (4,821), and ended with none
+after six iterations. At 13 threads the first iteration took 50 minutes (72 at eight) and the second 72;
+the route stage took 10,995 s in all, so a whole top run with its ECO and sign-off does not yet fit a
+working session.
 
 Release 1.0 has not been made. It waits for a `make signoff` run from a clean checkout that builds both
 levels of record, and the README will then name its commit and the block's state.
