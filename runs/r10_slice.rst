@@ -125,3 +125,19 @@ The fix (``flow/common/eco.tcl``): when the ECO routes anything, it first destro
 with a rule, so the router builds them again in the same session from their kept guides and narrows them
 at their pins itself. On the top, whose 1,288 trunk nets all carry a rule (1,002 of them from ``clock_layers.tcl``,
 R-11's global-route log), the same applies.
+
+The fix on R-10's slice: the ECO stage once more on the same routed database, at two threads (beside the
+top's ECO stage at 13), with ``flow/common/eco.tcl`` as committed in 345778d. The repair did as before (84
+cells added, 12 resized, 176 nets to route again), and 241 nets with a rule were routed again with them.
+First attempt of the route::
+
+    Iteration   Violations   Earlier run (first attempt, six threads)
+    0           942          1,665
+    1           137          1,104
+    2           125 at 30%,  stopped with DRT-1231
+                when ended
+
+The run was ended in iteration 2: the machine ran out of memory when a CI run started beside the
+two routes, and the kernel stopped this process, which had been marked as the one to stop first so that
+the top's ECO would go on. So the fix has cleared the stuck markers in two iterations, but this rerun did
+not reach the end of its route, and R-10 still has no ECO'd database.

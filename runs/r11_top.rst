@@ -188,3 +188,11 @@ for unchanged nets and the placement estimate for the nets that it builds:
 So on the top the slew repair's margin costs more than it mends: 2,782 buffers for 856 pins over the limit,
 most of them by less than 10 ps, and 122 ps of setup, of which setup repair won back 64. The margin was set
 on R-4's slice, where the repair's estimate of the nets it builds read 18% under their extraction.
+
+The route of the ECO stage, 13 threads, beside a two-thread ECO of R-10's slice and, for its last half
+hour, a CI run: pin access, then 13,098 violations after its first iteration (55 min 50 s, peak 31.4 GB),
+against 14,451 in the route stage's own first iteration; its second iteration stood at 3,838 at 80% when
+the session had to end, and the stage was stopped with it. It has written no database: the top still has
+no ECO'd, final or signed-off database, and the ECO stage must run again. Before it does, the slew repair's
+margin wants setting from these figures, since at 20% it added 2,782 buffers for 856 pins whose misses were
+mostly under 10 ps, and with them nearly as many violations to route as the route stage itself had.
