@@ -45,6 +45,8 @@ proc report_figures {when} {
     foreach corner $::env(CORNERS) {
         set file $::env(REPORTS_DIR)/5_4_eco_${when}_slew_$corner.rpt
         report_check_types -max_slew -violators -digits 2 -scenes $corner > $file
+        report_check_types -max_capacitance -violators -digits 2 -scenes $corner \
+            > $::env(REPORTS_DIR)/5_4_eco_${when}_cap_$corner.rpt
         set handle [open $file]
         set count [regexp -all {VIOLATED} [read $handle]]
         close $handle
@@ -55,6 +57,39 @@ proc report_figures {when} {
     puts [format "eco: %s: %d capacitance and %d fanout misses" $when \
         [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
     return $misses
+}
+
+# The nets with a pin over a slew or capacitance limit, read from the figures' reports of each corner. A pin
+# is named as the timer prints it; the database escapes the brackets of an instance's name, and neither a
+# port's nor a cell pin's. A line that names a pin the database does not hold stops the stage.
+proc missing_nets {when} {
+    set nets [dict create]
+    foreach corner $::env(CORNERS) {
+        foreach kind {slew cap} {
+            set file $::env(REPORTS_DIR)/5_4_eco_${when}_${kind}_$corner.rpt
+            set handle [open $file]
+            set text [read $handle]
+            close $handle
+            set lines [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text]
+            if {[llength $lines] / 2 != [regexp -all {VIOLATED} $text]} {
+                error "eco: unparsed lines in $file"
+            }
+            foreach {line pin} $lines {
+                set slash [string last / $pin]
+                if {$slash < 0} {
+                    set term [$::block findBTerm $pin]
+                } else {
+                    set inst [$::block findInst [string map {\[ \\\[ \] \\\]} [string range $pin 0 [expr {$slash - 1}]]]]
+                    set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+                }
+                if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+                    error "eco: no net for pin $pin in $file"
+                }
+                dict set nets [[$term getNet] getName] 1
+            }
+        }
+    }
+    return [lsort [dict keys $nets]]
 }
 
 # Record each signal net's pins with their cells and places
@@ -93,17 +128,35 @@ foreach inst [$block getInsts] {
 }
 set pins_before [net_pins]
 
-# Repair slew and capacitance to 20% inside the limits. Unchanged nets are read from their extracted wires,
-# which put the worst pin 2.6 ps above sign-off's reading. The nets that the repair builds are estimated
-# from placement, which read the worst of their sinks at 86.5 ps on R-4's slice where extraction read 104.9
-# ps, 18% more. Left unset, the estimate comes from wire load models (EST-0027), and from global
-# routes repair_design stopped on a net whose loaded route missed three of its four pins (RSZ-0074).
-# Where nothing misses, the repair is left out: on R-7's slice it added 86 cells with no pin over a limit.
+# Repair slew and capacitance on the nets with a pin over a limit, to 20% inside the limits. Unchanged nets
+# are read from their extracted wires, which put the worst pin 2.6 ps above sign-off's reading, so a net
+# under the limits here is left as it is. The nets that the repair builds are estimated from placement,
+# which read the worst of their sinks at 86.5 ps on R-4's slice where extraction read 104.9 ps, 18% more,
+# hence the margin. Every other signal net is marked do-not-touch for the repair alone: on R-11's top,
+# repair_design on all nets counted 2,108 pins inside the margin against 1,099 over the limits (summed over
+# the corners), inserted 2,782 buffers in 1,978 nets and took setup from +18.6 to -103.1 ps and hold from
+# +5.6 to -27.6 ps. Left unset, the estimate comes from wire load models (EST-0027), and from global routes
+# repair_design stopped on a net whose loaded route missed three of its four pins (RSZ-0074). Where
+# nothing misses, the repair is left out: on R-7's slice it added 86 cells with no pin over a limit.
 set cap_misses [sta::max_capacitance_violation_count]
 if {$misses_before > 0 || $cap_misses > 0} {
-    puts "eco: repairing slew and capacitance ($misses_before slew and $cap_misses capacitance misses)"
+    set repair_nets [missing_nets before]
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]
+            || [lsearch -exact -sorted $repair_nets [$net getName]] >= 0} {
+            continue
+        }
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    puts "eco: repairing slew and capacitance on [llength $repair_nets] nets ($misses_before slew and\
+        $cap_misses capacitance misses), [llength $held] other nets held"
     est::set_parasitics_src placement
     repair_design -slew_margin 20 -cap_margin 20 -verbose
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
 } else {
     puts "eco: no slew or capacitance miss, no repair of either"
 }
