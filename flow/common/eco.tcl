@@ -92,6 +92,26 @@ proc missing_nets {when} {
     return [lsort [dict keys $nets]]
 }
 
+# The ports that the loaded constraints hold at a constant value, as a list of port and value. The timer
+# still gives a net held constant its slew, which sign-off judges, but repair_design leaves such a net alone.
+# A set_case_analysis line on ports that this does not read stops the stage.
+proc case_ports {sdc} {
+    set handle [open $sdc]
+    set text [read $handle]
+    close $handle
+    set ports {}
+    foreach line [split $text \n] {
+        if {![string match {set_case_analysis*get_ports*} $line]} {
+            continue
+        }
+        if {![regexp {^set_case_analysis ([01]) \[get_ports \{?([^\s\}\]]+)\}?\]$} $line -> value port]} {
+            error "eco: unread case analysis in $sdc: $line"
+        }
+        lappend ports $port $value
+    }
+    return $ports
+}
+
 # Record each signal net's pins with their cells and places
 proc net_pins {} {
     set pins [dict create]
@@ -152,8 +172,19 @@ if {$misses_before > 0 || $cap_misses > 0} {
     }
     puts "eco: repairing slew and capacitance on [llength $repair_nets] nets ($misses_before slew and\
         $cap_misses capacitance misses), [llength $held] other nets held"
+    # The constraints hold the scan enable (and at the top the test mode) at 0, so their nets are repaired
+    # with that hold lifted. On R-11's top the scan-enable net of a clock-gate clone 200 um from its
+    # original (net124363) read 342 ps before and after a repair that held it; lifted, in a scratch session
+    # on the repaired database, repair_design buffered it to 51 ps on its estimate.
+    set held_ports [case_ports $::env(RESULTS_DIR)/5_1_grt.sdc]
+    foreach {port value} $held_ports {
+        unset_case_analysis [get_ports $port]
+    }
     est::set_parasitics_src placement
     repair_design -slew_margin 20 -cap_margin 20 -verbose
+    foreach {port value} $held_ports {
+        set_case_analysis $value [get_ports $port]
+    }
     foreach net $held {
         $net setDoNotTouch 0
     }
