@@ -180,8 +180,13 @@ if {$misses_before > 0 || $cap_misses > 0} {
     foreach {port value} $held_ports {
         unset_case_analysis [get_ports $port]
     }
+    # A net into an output port is not split for its slew, since the port has no slew limit of its own:
+    # on R-11's repaired top, reg_rdata[3] (173 um from its BUFx16f, routed on M2 and M3) read 328 ps on the
+    # estimate, and repair_design found the miss and inserted nothing. A limit on the wire length splits
+    # such a net. On that net and two like it, in a scratch session, 60 um gave 87 ps at the slow corner,
+    # 40 um 61 ps and 30 um 56 ps. It applies only to the nets given to the repair.
     est::set_parasitics_src placement
-    repair_design -slew_margin 20 -cap_margin 20 -verbose
+    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 30 -verbose
     foreach {port value} $held_ports {
         set_case_analysis $value [get_ports $port]
     }
