@@ -196,3 +196,37 @@ the session had to end, and the stage was stopped with it. It has written no dat
 no ECO'd, final or signed-off database, and the ECO stage must run again. Before it does, the slew repair's
 margin wants setting from these figures, since at 20% it added 2,782 buffers for 856 pins whose misses were
 mostly under 10 ps, and with them nearly as many violations to route as the route stage itself had.
+
+ECO stage, second attempt
+-------------------------
+
+Commit ea73a63 keeps the 20% margin for the nets that the repair builds, since their parasitics are still
+estimated from placement, but repairs only the nets with a pin over a limit in the figures before it; every
+other signal net is marked do-not-touch for ``repair_design`` alone and freed after it. ``make amm_top-eco``
+(13 threads, from the same routed database; its extraction took a minute) gave, from the stage's log
+(``5_4_eco_repair.log``):
+
+==========================================  ======================  ======================
+Figure (stage log)                          first attempt           second attempt
+==========================================  ======================  ======================
+Nets given to the slew repair               all signal nets         405 (66,525 held)
+``RSZ-0034`` slew violations found          2,108                   371
+Buffers inserted, nets                      2,782 in 1,978          396 in 371
+Cells resized by the slew repair            271                     128
+Setup after the slew repair                 -103.1 ps, 245 ends     -103.4 ps, 141 ends
+Hold repair                                 -27.6 ps to +0.072,     -6.1 ps to +0.072,
+                                            39 buffers              31 buffers
+Setup repair end (``RSZ-0062``)             -39.4 ps, 42 ends       -39.4 ps, 38 ends
+Cells added, resized                        2,857, 400              448, 257
+Nets routed again (and ruled nets)          5,408 (1,288)           1,210 (1,288)
+==========================================  ======================  ======================
+
+Setup fell to -103 ps after the slew repair in both attempts, on the same endpoint
+(``u_dispatch_xbar.gen_landing[4].read_select[3]``), although the second attempt changed a fifth as many
+nets. The fall therefore does not come from the number of buffers. The repair reads every net from the
+placement estimate once it starts. A scratch test of that on R-7's slice (the slice's routed database and
+extraction, then ``est::set_parasitics_src placement`` and ``estimate_parasitics -placement`` with nothing
+changed) moved the slow corner's setup only from +12.6 to +11.2 ps. The same test on the top was not run,
+for lack of memory beside the route. Of the 405 nets, the repair found 371 over the margin on its
+estimate, so 34 nets over the limit on their extraction were left as they were; the extraction after the
+route shows what remains.

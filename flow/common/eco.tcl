@@ -184,7 +184,8 @@ if {$misses_before > 0 || $cap_misses > 0} {
     # on R-11's repaired top, reg_rdata[3] (173 um from its BUFx16f, routed on M2 and M3) read 328 ps on the
     # estimate, and repair_design found the miss and inserted nothing. A limit on the wire length splits
     # such a net. On that net and two like it, in a scratch session, 60 um gave 87 ps at the slow corner,
-    # 40 um 61 ps and 30 um 56 ps. It applies only to the nets given to the repair.
+    # 40 um 61 ps and 30 um 56 ps (with RSZ-0065: under 173 um the wires' delay grows). It applies only to
+    # the nets given to the repair.
     est::set_parasitics_src placement
     repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 30 -verbose
     foreach {port value} $held_ports {
