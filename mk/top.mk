@@ -14,7 +14,12 @@ amm_top_ARGS = NUM_CORES=8 PLATFORM_TCL=flow/common/session.tcl SLICE_VIEWS=$(ab
 # threads busy for 72 min), so the route and ECO stages take 13 of the machine's 15 cores. The count is pinned,
 # since the router's result depends on it, and it counts in those two stages' manifests only.
 amm_top_ARGS.route = NUM_CORES=13
-amm_top_ARGS.eco = NUM_CORES=13
+amm_top_ARGS.eco = NUM_CORES=13 HOLD_SLACK_MARGIN=10
+
+# The ECO stage repairs hold to 10 ps inside the limit, as the slice's stages do: on R-11's top its repair
+# ended at +0.072 ps on the placement estimate of the nets it built, and the extraction after the route read
+# -9.3 ps at the fast corner (sign-off -7.7 ps, 81 endpoints, input ports to their registers). The setting
+# counts in the ECO stage's manifest only, so no earlier stage reruns.
 
 # Files that no setting names: the constraints and what they source, and the outline that the floorplan
 # scripts source

@@ -141,3 +141,35 @@ The run was ended in iteration 2: the machine ran out of memory when a CI run st
 two routes, and the kernel stopped this process, which had been marked as the one to stop first so that
 the top's ECO would go on. So the fix has cleared the stuck markers in two iterations, but this rerun did
 not reach the end of its route, and R-10 still has no ECO'd database.
+
+The ECO stage once more (in R-10's scratch folder, two threads, beside the top's ECO
+stage at 13), with ``flow/common/eco.tcl`` as committed in ea73a63, which gives the slew repair only the
+nets with a pin over a limit. Figures from the stage's log:
+
+* before: 22 slow-corner slew pins over 60 ps on 2 nets, setup +13.7 ps, hold +7.9 ps at the fast corner;
+* slew repair on those 2 nets (31,436 held): 4 buffers; setup repair from its estimate (11 endpoints) to
+  +3.9 ps with 4 cells resized; 4 cells added and 4 resized in all; 12 nets and the 241 ruled nets routed
+  again;
+* route, first attempt, no DRT-1231::
+
+      Iteration   Violations   Time
+      0           400          62 min 52 s
+      1           116          81 min 31 s
+      2           40           17 min 17 s
+      3           2            9 min 20 s
+      4           0            2 min 15 s
+
+  2 h 53 min 17 s at two threads, peak 11.1 GB;
+* after, on the stage's extraction of the repaired database: no slew pin over the limit at either corner,
+  setup -1.9 ps at the slow corner and hold +6.8 ps at the fast one, in the flow's mode.
+
+The final stage's steps followed (fill, final SDC, report, GDS; ``final rc=0``). So the fix for the stuck
+markers holds through a whole ECO route. Trunk layers on the final database (``check_clock_layers.tcl``,
+``CHECK_ODB`` set to its ``6_final.odb``, layers M5 M6)::
+
+    Trunk nets checked: 241, unrouted: 0, exceptions: 55 segments
+    CLOCK LAYERS FAIL
+
+against 67 in R-10's route stage and 134 in R-7: 31 on M4, 6 on M3, 7 on M2 by net, the longest 3.5 um of
+M2 on ``clknet_5_15__leaf_core_clk_regs``. No ``signoff run`` has been made on this slice, and the top of
+record is built on R-7's views, so R-7 stays the slice of record.

@@ -230,3 +230,49 @@ changed) moved the slow corner's setup only from +12.6 to +11.2 ps. The same tes
 for lack of memory beside the route. Of the 405 nets, the repair found 371 over the margin on its
 estimate, so 34 nets over the limit on their extraction were left as they were; the extraction after the
 route shows what remains.
+
+The route of the changed nets took 2 h 45 min at 13 threads (peak 32.2 GB), beside a two-thread ECO of
+R-10's slice; the stage took 2 h 59 min 19 s:
+
+==========  ==========  ===========  =======================================
+Iteration   Violations  Time         first attempt
+==========  ==========  ===========  =======================================
+0           4,973       52 min 56 s  13,098, 55 min 50 s
+1           379         76 min 19 s  3,838 at 80% when stopped
+2           211         18 min 11 s
+3           31          11 min 54 s
+4           0           5 min 37 s
+==========  ==========  ===========  =======================================
+
+949,361 um of wire and 653,676 vias. The stage's extraction of the repaired database, in the flow's mode::
+
+    eco: after, slow corner: 352 slew pins over the limit, worst setup -40.4 ps, worst hold 9.6 ps
+    eco: after, fast corner: 111 slew pins over the limit, worst setup 237.5 ps, worst hold -9.3 ps
+    eco: slew pins over the limit went from 1099 to 463, summed over the corners
+
+Setup went from +18.6 to -40.4 ps, which the repair's -39.4 ps on its estimate had foretold, and hold at
+the fast corner from -6.1 to -9.3 ps. The final stage followed (``make amm_top-final``, 1,014 s).
+
+Of the 352 slow-corner pins still over 60 ps, 144 are output ports (the four dispatch channels' data 101,
+``reg_rdata`` 24, ``scan_out`` 12), 107 scan-enable pins, and the rest buffer and gate pins; 138 are under
+70 ps, 162 from 70 to 100 ps and 52 above. The worst pins are those of the first attempt, unchanged. Scratch
+sessions on the repaired database (the route stage's ``run`` target with a script of their own) found two
+causes:
+
+* The flow's constraints hold ``scan_en`` and ``test_mode`` at 0, and ``repair_design`` passes over a net
+  held constant, although the timer gives it a slew. ``net124363``, from ``load_slew124369`` (BUFx3) at
+  (216, 246) um to the register port's clock gate and its clone at (14, 258) um, 199 um of M4, read
+  342.3 ps before and after the repair; given to ``repair_design`` alone it was not looked at (no debug
+  line), and with the hold lifted it was buffered to 51.3 ps on the estimate. The placement stage lifts
+  the same hold for its own repair (``flow/amm_top/place_repair.tcl``), but no later stage did, and the
+  tree stage's clones of clock gates came after it.
+* ``repair_design`` finds the slew miss of a net into an output port and inserts nothing, since the port
+  has no slew limit of its own for the split (its debug line gives ``max_load_slew=INF``).
+  ``reg_rdata[3]`` runs 173 um from its BUFx16f at (59, 227) um to the pin at (0, 342) um, 114.7 um of
+  M3 and 58.6 um of M2, and read 323.0 ps on its extraction and 327.7 ps on the estimate. With a limit on
+  the wire length, the same three nets (``reg_rdata[3]``, ``reg_rdata[0]``, ``ingress0_ready``) read 87
+  ps at 60 um, 61 ps at 40 um and 56 ps at 30 um, at the slow corner on the estimate.
+
+Commits 77159ed and 03c942c put both into the ECO stage: the hold on the scan ports is lifted for the slew
+repair and set again after it, and the repaired nets are split at 30 um. Neither has run in a whole ECO
+stage yet. The database of this attempt is the top's current database; its sign-off figures follow.
