@@ -276,3 +276,59 @@ causes:
 Commits 77159ed and 03c942c put both into the ECO stage: the hold on the scan ports is lifted for the slew
 repair and set again after it, and the repaired nets are split at 30 um. Neither has run in a whole ECO
 stage yet. The database of this attempt is the top's current database; its sign-off figures follow.
+
+Sign-off of the ECO'd top
+-------------------------
+
+``signoff run signoff/amm_top.toml --only <checks> -j 5 --out build/signoff/top_r13_rest`` on the final
+stage's database, with every check but drc, bench, coverage, mutants, faults and record (the last four
+are RTL-level or compare with a recorded run; CI runs bench, coverage and mutants on each commit), and
+``--only drc -j 8`` in a run of its own beside it. With ``--only`` the run is no sign-off. About 39 minutes
+for the first. Its verdicts, from the tool's output (``open`` items are those under a pending row)::
+
+    PASS  lock, size, design, placement, structure, equiv, grid, crossings, macros, parasitics, corners,
+          power, lvs, gatesim, exceptions, constrained, sdc, rtl, levels
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 352 pins over; worst clone_1_u_reg_port.u_access_gate.u_icg/SE 0.3422 ns,
+                 reg_rdata[3] 0.323 ns (TT 151 pins, FF 111 pins; the same in the shift mode)
+    OPEN  slack        25 of 30 items passed
+            fail setup/func/SS: -0.0159 ns, u_request_xbar.gen_slice[2].credits[0] to
+                 u_request_xbar.gen_slice[1].spine_data[125]; 18 of 19568 endpoints miss, by 0.08324 ns in all
+            fail hold/func/FF: -0.007743 ns, ingress1_data[37] to gen_ingress[1].u_ingress_port.port_data[37];
+                 81 of 19516 endpoints miss
+            fail hold/shift/SS: -0.18412 ns, scan_en to u_request_xbar.gen_slice[0].spine_data[37]/SE;
+                 28 of 28665 endpoints miss (TT -0.11699 ns on 21, FF -0.11329 ns on 112)
+    OPEN  clocks       13 of 16 items passed
+            fail port_skew/func/SS/core_clk: 0.12265 ns (at most 0.0625),
+                 u_dispatch_xbar.gen_channel[3].output_data[23] at 0.8256, mean 0.703; 512 of 1372 over
+                 (TT 0.086622 ns, 465 over; FF 0.068125 ns, 119 over)
+    FAIL  ir           1 of 2 items passed
+            fail drop/VSS: 2.5684 % (at most 1.5), 18 mV at delaybuf_91_core_clk (78.246, 138.24)
+    FAIL  routing      6 of 7 items passed
+            fail pending/*: nothing fails under the pending row amm_top:routing: remove the row
+    ERROR goals        1 of 3 items passed (the bench's figures, since the bench was not run)
+    figures: die_area_um2=2.0125e+05 cell_area_um2=10050 wire_length_um=9.4936e+05 power_mw=294.75
+
+Against R-3: setup -122.9 to -15.9 ps, slew pins at SS 2,740 to 352, and the four router markers at the
+south pins gone (the routing check passed every rule, and its pending row is removed). VDD's drop is
+1.07%. The VSS drop is one row: the 12 worst VSS nodes all lie at y = 138.24 um between x = 75 and 83
+um, in the channel row beside two of the skew pass's delay buffers, while the average drop is 0.2 mV on
+both nets; R-3 read 1.23% before the skew pass and before the grid's via stacks were thinned for the deck
+(D-1). Which of the two, or the row's own rail, gives the 18 mV was not traced. The port skew grew
+from R-3's 97.7 ps: the skew pass delays clock gates and their registers, and port registers under those
+gates move away from the mean arrival that the port budgets use.
+
+The shift mode's hold misses run from the ``scan_en`` port, which the flow's constraints hold at 0, so
+no flow stage repairs them; the spine registers that they reach are those whose gates the skew pass
+delayed. A scratch hold repair on the repaired database with ``scan_en`` freed in the flow's constraints
+(10 ps margin) read -149.2 ps, found 1,001 endpoints and stood at -142.7 ps after 1,000 iterations,
+resizing and inserting without gain, and was stopped. So that hold needs the shift mode's own
+constraints in the flow, where the scan enable's setup is at the shift period.
+
+Project checks on the final database:
+
+* ``make clock-checks LEVEL=amm_top``: trunk layers 209 segments off M6-M7 (190 before the ECO stage),
+  CLOCK LAYERS FAIL; clock slew 15 pins over 40 ps at SS and 7 at TT and FF, in both modes, worst 69.7 ps
+  at the inputs of ``clkbuf_3_6_0`` and ``clkbuf_3_7_0`` of the request crossbar's spine tree, 59.9 ps at
+  ``wire126752`` (the wire repeater on the trunk net that also holds the longest off-layer run), 46.9 ps at
+  three ingress entry registers, CLOCK SLEW FAIL (R-3: 2,192 over, worst 257.1 ps).

@@ -8,10 +8,11 @@ blocked requests in linked per-window queues that completions release. Dispatche
 8-to-4 crossbar to four dispatch channels. The block is built in ASAP7 at 800 MHz for the long-life grade,
 as two levels: `amm_slice`, hardened once and placed eight times, and `amm_top`.
 
-![Routed top, R-3](runs/images/amm_top_routed.png)
+![Routed top, R-11](runs/images/amm_top_final_r11.png)
 
-The routed top of run R-3, its cells coloured by unit, with the eight slices in two rows around the spine
-and the monitor keep-out on the south edge.
+The routed top of run R-11 after its ECO and final stages, its wires by layer without the supply nets and
+fill, with the eight slices (abstracts) in two rows around the spine and the register port's column to the
+south.
 
 The design is **not signed off**. What is closed and what is open is listed under *Status* below, and
 every miss stands in [signoff/pending](signoff/pending) with its figure. The figures below come from
@@ -21,13 +22,12 @@ the runs named in each row, at the commits that the run records give.
 
 Each figure names the run that produced it, and each run's record in [runs/](runs/runs.rst) gives its
 commit. Slacks rest on typical-only memory views derated 10%, so they are estimates. The slice of record
-is R-7. The last routed top is R-3, built on the first routed slice's views before the closure fixes; T-2,
-a trial top on R-4's views with those fixes, routed with no violations. R-9 placed the top on R-7's views
-and the locked outline and built its tree with the mended clock repair (C-3); it was stopped after global
-routing for R-11, which goes on from R-9's placement with the clock-gate skew pass. R-11's global routing
-had no overflow and ended its repair at -20.2 ps of setup on 3 endpoints and +0.012 ps of hold (R-9: -41.5
-ps and +0.050 ps); its detailed routing was stopped with the session, before it ended. R-10, a slice run with the current flow, routed with no
-violations and stopped in its ECO stage.
+is R-7. The last routed top is R-11, on R-7's views and the locked outline, from R-9's placement with the
+clock-gate skew pass: routed with no router violation, through its ECO and final stages at commit ea73a63,
+and through `signoff run --only` with every check but drc (still to be read), bench, coverage, mutants,
+faults and record, so it has no sign-off verdict. R-3, built on the first routed slice's views before the
+closure fixes, is the last top with a whole sign-off run. R-10, a slice run with the current flow, went
+through its ECO and final stages with no router violation and has no sign-off run yet.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -37,18 +37,19 @@ violations and stopped in its ECO stage.
 | slice cells | about 22,000 | 21,334 synthesized, 31,216 placed and routed (2,954 hold buffers, 4,482 placement buffers, 2,725 slew, capacitance, long-wire and setup repair cells, 948 clock tree cells, 178 port buffers, 149 tie cells) | R-7 (`scripts/count_cells.py`) |
 | top's own cells | about 18,000 | 29,447 synthesized: dispatch crossbar 14,257 (its 32 landing entries of 128 bits are 4,096 flops), request crossbar 7,034, ingress ports 4,784, completion crossbar and ports 1,956, register port 855 | R-3 (`scripts/count_cells.py`) |
 | slice setup / hold slack, all corners and modes | >= 0 | +105.2 ps (SS, func) / +7.5 ps (FF), met | R-7 sign-off run |
-| top setup / hold slack | >= 0 | -122.9 ps (SS, func) / -59.9 ps (FF), missed; T-2 after global routing, flow's own mode: setup -13.4 ps, hold +0.01 ps; R-9 after global routing, flow's own mode: setup -41.5 ps on 5 dispatch load-gate enables, hold +0.05 ps; R-11 after its tree, flow's own mode: setup -34.6 ps on 32 endpoints, hold +0.01 ps (a fresh read of its database: -27.8 ps / -46.3 ps); R-11 after global routing, flow's own mode: setup -20.2 ps on 3 endpoints, hold +0.012 ps | R-3 sign-off run; T-2; R-9; R-11 |
+| top setup / hold slack | >= 0 | setup -15.9 ps (SS, func, 18 endpoints); hold -7.7 ps (FF, func, 81 endpoints, input ports) and -184.1 ps (SS, shift, 28 endpoints, scan_en to spine registers' scan enables); missed (R-3: -122.9 ps / -59.9 ps) | R-11 after ECO, `signoff run --only` |
 | slice utilization | 53% (routed) | 51.93%, met | R-7 (`check_targets.py`) |
-| die area | slice <= 13,618 um2, top <= 201,246 um2 | slice 13,617.7 um2 (100.872 x 135 um), met; top 511.92 x 393.12 um (201,246 um2) placed, not yet routed | R-7, R-8 |
+| die area | slice <= 13,618 um2, top <= 201,246 um2 | slice 13,617.7 um2 (100.872 x 135 um), met; top 511.92 x 393.12 um (201,246 um2 in the sign-off run's figures), routed | R-7, R-11 |
 | channels between slices | <= 12 um | 11.88 um, routed top | R-3 |
 | SLVT share | <= 35% of cells | slice 6.06%, top 8.72%, both routed | R-7, R-3 |
-| data slew | <= 60 ps | slice: no pin over, met; top: 2,740 pins over at SS, missed | R-7, R-3 |
-| clock slew at every clock-tree pin | <= 40 ps at SS, TT and FF in both modes | slice: no pin over, worst 34.7 ps, met; top: 2,192 over at SS, worst 257.1 ps, missed (R-3); R-9's tree: no net over 32 ps after 18 rounds of repair, and after the tree stage 1 pin over 40 ps (46.2 ps) on the placement estimate, not yet routed | R-7, R-3, R-9 |
-| clock trunks on M5-M6 (slice), M6-M7 (top) | no exceptions | slice: 134 segments off M5-M6 (R-7), 67 in R-10's routed slice before its ECO stopped; top: 311 off M6-M7; missed | R-7, R-10, R-3 |
-| static IR drop | 0.5% slice + 1.5% top | slice 0.32%, top 1.23%, 1.55% together, met; the top was built on an older slice | R-7, R-3 |
+| data slew | <= 60 ps | slice: no pin over, met; top: 352 pins over at SS, 151 at TT, 111 at FF, worst 342.2 ps, missed (R-3: 2,740 at SS) | R-7, R-11 after ECO |
+| clock slew at every clock-tree pin | <= 40 ps at SS, TT and FF in both modes | slice: no pin over, worst 34.7 ps, met; top: 15 pins over at SS and 7 at TT and FF, worst 69.7 ps at two spine tree buffers, missed (R-3: 2,192 over, worst 257.1 ps) | R-7, R-11 after ECO (`check_clock_slew.tcl`) |
+| port skew at port registers | <= 62.5 ps | top: 122.7 ps at SS, 512 of 1,372 port registers over, missed (R-3: 97.7 ps) | R-11 after ECO, `signoff run --only` |
+| clock trunks on M5-M6 (slice), M6-M7 (top) | no exceptions | slice: 134 segments off M5-M6 (R-7), 55 in R-10's final slice; top: 209 off M6-M7 (R-3: 311); missed | R-7, R-10, R-11 after ECO |
+| static IR drop | 0.5% slice + 1.5% top | slice 0.32%; top VDD 1.07%, VSS 2.57% in one row of the channel between the left slices, missed (R-3: 1.23%) | R-7, R-11 after ECO, `signoff run --only` |
 | scan shift through every chain | pass | slice: 4 chains pass; top: 37 chains pass | R-7, R-3 |
 | four-state simulation, no control output unknown after reset | pass | pass | CI |
-| all modes and corners closed at both levels, hand-off views | exit criteria | slice: SIGNOFF PASS, every mode and corner closed, its trunk layers missed; top missed; `make handoff` built on R-4 and R-3 copies only | R-7, R-3 |
+| all modes and corners closed at both levels, hand-off views | exit criteria | slice: SIGNOFF PASS, every mode and corner closed, its trunk layers missed; top: of the checks run, 19 passed, routing passed every rule (its one failed item was a stale pending row, now removed), slack, clocks, electrical and ir miss, and drc had not ended when this was written; `make handoff` built on R-4 and R-3 copies only | R-7, R-11 after ECO |
 
 ## RTL freeze
 
@@ -130,49 +131,27 @@ run on R-4's slice and a copy of R-3's top; CI at 14 min 18 s on six threads (co
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-* the slice's clock trunk layers, 134 segments off M5-M6 (R-7); the trunk spacing rule and guide copies
-  committed since took R-10's routed slice to 67, the longest 3.6 um, but R-10's ECO stage stopped with a
-  pin that the router could not reach (DRT-1231), so they are not yet in a slice of record. The ECO stage
-  now destroys the wires around such a pin and routes again; R-10's retry passed the iteration where every
-  earlier attempt had stopped, but its route ended with 1,104 markers. 1,071 of them are metal spacing on
-  nets with a non-default rule, which the router also reads on its own routed database with nothing
-  changed and which the sign-off deck does not find (R-10's record): the router cannot read back where it
-  narrowed such a net at its pins. The ECO stage now routes those nets again too;
-* every figure of the routed top (R-3): setup, hold, data and clock slew, port skew, trunk layers, four
-  router markers at the south pins, the power grid's via stacks (DRC) and flat timing. The fixes for the
-  pins, the via stacks, the scan enable, the tree's leaves and hold (chains ordered along the tree) are
-  committed and run in T-2, which closed hold after its tree and again after global routing, with setup at
-  -13.4 ps on a clock gate enable after global routing, and routed with no violations, the pin markers gone;
-* the top's clock slew, after three attempts (pending row ``top-clock-slew``). The cause of the third
-  attempt's imbalance was found in C-3: the clock repair read stale slews after its own edits and grew
-  repeaters below figures that no longer existed. With the timing graph rebuilt after each round, R-9's
-  repair ended with no net over 32 ps in 18 rounds and kept the register clock arrivals at SS at 735.8 to
-  952.3 ps (R-8: 853.5 to 1,143.3 ps); hold then closed in the tree stage. Routed figures are not yet in;
-* the top's clock-gate enables: each gate's clock arrives before its registers' by the depth of the tree
-  under it (C-2, C-3). The clock-gate skew pass delays a gate and its registers together where the paths
-  that they launch leave room: R-11's tree stage closed setup at -34.6 ps where R-9's closed at -91.8 ps,
-  and a fresh read of its database gives -27.8 ps at an ingress entry gate (R-9: -77.6 ps at a dispatch
-  load gate);
-* the IR split with R-7's slice beneath a top of record, and the top of record itself on the 53% outline:
-  R-11 on R-7's views was routed with no router violation (13 threads, 2 h 59 min of detailed routing).
-  Its extraction read +18.6 ps setup at the slow corner and -6.1 ps hold at the fast corner in the flow's
-  mode, with 856 and 243 pins over the 60 ps slew limit, and 190 trunk segments off M6-M7 (R-3: 311). Its
-  ECO stage, whose slew repair to 20% inside the limit added 2,782 buffers and left setup at -39.4 ps on
-  the estimate, was still routing when this session ended (R-11 record); no top has been through
-  `signoff` since R-3;
-* the power grid's via stacks in a routed top (`amm_top:drc`). The top's floorplan, streamed to GDS with
-  the slices merged, had no judged marker in 416 of 2,080 windows of the sign-off deck (D-1; R-3: 28,041
-  markers in 339 of 1,692).
+* the slice's clock trunk layers, 134 segments off M5-M6 (R-7). R-10, a slice run with the trunk spacing
+  rule and guide copies, went through its ECO and final stages with no router violation (the ECO routes
+  every net with a non-default rule again, since the router cannot read back where it narrowed such a net
+  at its pins) and has 55 segments, the longest 3.5 um of M2; it has had no sign-off run of record yet;
+* the routed top's figures (R-11 after its ECO stage, `signoff run --only`, see the table): setup -15.9 ps
+  on 18 endpoints, hold -7.7 ps at FF on input ports and -184.1 ps in the shift mode from `scan_en` to the
+  spine registers (no flow stage times `scan_en`, which the flow's constraints hold; a hold repair with it
+  free in those constraints stalled at -142.7 ps), 352 data-slew pins over 60 ps at SS, 15 clock pins over
+  40 ps, port skew 122.7 ps, 209 trunk segments off M6-M7, and 2.57% drop on VSS in one row;
+* the ECO stage's slew repair: R-11's left the worst nets as they were, since `repair_design` passes over
+  nets held constant (the scan enable) and inserts nothing on a net into an output port. The stage now
+  lifts that hold for its slew repair, splits the repaired wires at 30 um and repairs hold to 10 ps inside
+  the limit (commits 77159ed, 03c942c, 7ff1c8b); none of this has run in a whole ECO stage yet;
+* the top's flat timing and the IR split with R-7's slice beneath R-11;
+* the power grid's via stacks in a routed top (`amm_top:drc`): the deck's run on R-11 had not ended when
+  this was written (D-1, on the floorplan: no judged marker in 416 of 2,080 windows; R-3: 28,041 markers).
 
-The top's detailed routing is being cut down at its cause (C-2): the router's violations sit in the dense
-clumps of the spine, where the placer packs the entries to a density of 0.55 although the top's cells
-cover a tenth of the spine. Global routing now derates M2 by 0.5 and M3 by 0.35 (first iteration on T-2's
-tree: 13,726 violations against 17,857), and R-9 and R-11 place at 0.35 (densest 10 um square 0.65 to
-0.43, placed WNS +4.9 ps in a trial). R-11, placed at 0.35, began detailed routing with 14,451 violations
-after its first iteration (R-3: 18,143), most of them M2 end-of-line keep-out (4,821), and ended with none
-after six iterations. At 13 threads the first iteration took 50 minutes (72 at eight) and the second 72;
-the route stage took 10,995 s in all, so a whole top run with its ECO and sign-off does not yet fit a
-working session.
+Run time: R-11's detailed route took 2 h 59 min at 13 threads (10,995 s for the stage), its ECO stage
+2 h 59 min (the route of 1,210 changed and 1,288 ruled nets: 4,973 violations after the first iteration,
+none after the fifth), its final stage 1,014 s, and its sign-off run without drc about 39 min at five
+workers. A whole top run with its ECO and sign-off still does not fit a working session.
 
 Release 1.0 has not been made. It waits for a `make signoff` run from a clean checkout that builds both
 levels of record, and the README will then name its commit and the block's state.
