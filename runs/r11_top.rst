@@ -332,3 +332,21 @@ Project checks on the final database:
   at the inputs of ``clkbuf_3_6_0`` and ``clkbuf_3_7_0`` of the request crossbar's spine tree, 59.9 ps at
   ``wire126752`` (the wire repeater on the trunk net that also holds the longest off-layer run), 46.9 ps at
   three ingress entry registers, CLOCK SLEW FAIL (R-3: 2,192 over, worst 257.1 ps).
+
+A scratch read of the final database's supply wires in the box x = 60 to 100 um, y = 134 to 142 um
+(above ``u_slice0``, whose top edge is at y = 137.16 um): VDD has three M6 pieces with three M5-M6 and
+three M6-M7 vias there, and VSS has its M7 and M7-M8 vias but no M6 and no M5-M6 or M6-M7 via, so the
+VSS straps of M5 in that box reach the grid above only through M5 from elsewhere. That fits a drop in one
+VSS row with the average unchanged; why pdngen left those vias out there was not read.
+* ``make flat-timing-all OWN_TOP_SIGNOFF=build/signoff/top_r13_rest`` (the top's sign-off netlist and
+  parasitics with R-7's slice sign-off outputs under each instance, about 7 min a corner)::
+
+      func  slow: setup -30.032 ps, hold -20.931 ps   FLAT TIMING FAIL
+      func  fast: hold -20.148 ps                     FLAT TIMING FAIL
+      shift slow: hold -205.760 ps                    FLAT TIMING FAIL
+      shift fast: hold -125.698 ps                    FLAT TIMING FAIL
+
+  The worst setup paths cross into ``u_slice3`` from the register port (``cfg_wdata[20]`` -30.0 ps,
+  ``cfg_wdata[30]`` -19.8 ps), where the top's sign-off on the slice's views passed; the worst hold paths
+  run from ``dispatch1_ready`` (-20.9 ps) and the ingress data ports (-11.8 ps) in the functional mode, and
+  from ``scan_en`` in the shift mode, as in the sign-off run.

@@ -144,7 +144,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   nets held constant (the scan enable) and inserts nothing on a net into an output port. The stage now
   lifts that hold for its slew repair, splits the repaired wires at 30 um and repairs hold to 10 ps inside
   the limit (commits 77159ed, 03c942c, 7ff1c8b); none of this has run in a whole ECO stage yet;
-* the top's flat timing and the IR split with R-7's slice beneath R-11;
+* the top's flat timing with R-7's slices beneath R-11 (`make flat-timing-all`): setup -30.0 ps at SS on
+  register-port paths into `u_slice3`, hold -20.9 ps (func, SS), -20.1 ps (func, FF) and -205.8 ps (shift,
+  SS, from `scan_en`); and the IR split, which misses with the top's 2.57% on VSS;
 * the power grid's via stacks in a routed top (`amm_top:drc`): the deck's run on R-11 had not ended when
   this was written (D-1, on the floorplan: no judged marker in 416 of 2,080 windows; R-3: 28,041 markers).
 
