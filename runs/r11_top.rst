@@ -350,3 +350,14 @@ VSS row with the average unchanged; why pdngen left those vias out there was not
   ``cfg_wdata[30]`` -19.8 ps), where the top's sign-off on the slice's views passed; the worst hold paths
   run from ``dispatch1_ready`` (-20.9 ps) and the ingress data ports (-11.8 ps) in the functional mode, and
   from ``scan_en`` in the shift mode, as in the sign-off run.
+
+The deck's run (``signoff run signoff/amm_top.toml --only drc -j 8 --out build/signoff/top_r13_drc``,
+4,758 s)::
+
+    FAIL  drc          3 of 4 items passed, 4758 s
+            fail pending/*: nothing fails under the pending row amm_top:drc: remove the row
+            note: the deck ran on 416 of the die's 2080 windows; --seed draws others
+            note: 129320 markers lie in 17 rules that stock blocks break too, and are not judged
+
+So the grid's thinned via stacks hold in a routed top (R-3: 421 M6.W.2 and 27,620 V6.S.1-2-3 markers), and
+the ``amm_top:drc`` row is removed. The windows are a draw; the other 1,664 were not run.

@@ -24,8 +24,8 @@ Each figure names the run that produced it, and each run's record in [runs/](run
 commit. Slacks rest on typical-only memory views derated 10%, so they are estimates. The slice of record
 is R-7. The last routed top is R-11, on R-7's views and the locked outline, from R-9's placement with the
 clock-gate skew pass: routed with no router violation, through its ECO and final stages at commit ea73a63,
-and through `signoff run --only` with every check but drc (still to be read), bench, coverage, mutants,
-faults and record, so it has no sign-off verdict. R-3, built on the first routed slice's views before the
+and through `signoff run --only` in two runs, drc alone and every other check but bench, coverage,
+mutants, faults and record, so it has no sign-off verdict. R-3, built on the first routed slice's views before the
 closure fixes, is the last top with a whole sign-off run. R-10, a slice run with the current flow, went
 through its ECO and final stages with no router violation and has no sign-off run yet.
 
@@ -49,7 +49,7 @@ through its ECO and final stages with no router violation and has no sign-off ru
 | static IR drop | 0.5% slice + 1.5% top | slice 0.32%; top VDD 1.07%, VSS 2.57% in one row of the channel between the left slices, missed (R-3: 1.23%) | R-7, R-11 after ECO, `signoff run --only` |
 | scan shift through every chain | pass | slice: 4 chains pass; top: 37 chains pass | R-7, R-3 |
 | four-state simulation, no control output unknown after reset | pass | pass | CI |
-| all modes and corners closed at both levels, hand-off views | exit criteria | slice: SIGNOFF PASS, every mode and corner closed, its trunk layers missed; top: of the checks run, 19 passed, routing passed every rule (its one failed item was a stale pending row, now removed), slack, clocks, electrical and ir miss, and drc had not ended when this was written; `make handoff` built on R-4 and R-3 copies only | R-7, R-11 after ECO |
+| all modes and corners closed at both levels, hand-off views | exit criteria | slice: SIGNOFF PASS, every mode and corner closed, its trunk layers missed; top: of the checks run, 19 passed, routing passed every rule (its one failed item was a stale pending row, now removed), slack, clocks, electrical and ir miss, and drc passed (416 of 2,080 windows); `make handoff` built on R-4 and R-3 copies only | R-7, R-11 after ECO |
 
 ## RTL freeze
 
@@ -122,7 +122,7 @@ the original constraints. [doc/integration.rst](doc/integration.rst) says how to
 
 ## Status
 
-Closed: the specification, interface, review and integration documents; the protocol models; the RTL of
+Closed in R-11's routed top: the sign-off deck found no judged marker in 416 of its 2,080 windows (`signoff run --only drc`, 4,758 s at eight workers; R-3: 28,041 markers in the grid's via stacks), and the routing check passed every rule (R-3: four markers at the south pins). Closed: the specification, interface, review and integration documents; the protocol models; the RTL of
 both levels with its testbench, coverage and mutants above their bars at both levels; the slice routed to
 GDS on its 53% outline with SIGNOFF PASS (R-7), setup, hold, data slew and clock slew met at every corner and mode,
 51.93% utilization, 6.06% SLVT and its four scan chains flushed; the top's scan chains, all 37 flushed in
@@ -147,8 +147,6 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 * the top's flat timing with R-7's slices beneath R-11 (`make flat-timing-all`): setup -30.0 ps at SS on
   register-port paths into `u_slice3`, hold -20.9 ps (func, SS), -20.1 ps (func, FF) and -205.8 ps (shift,
   SS, from `scan_en`); and the IR split, which misses with the top's 2.57% on VSS;
-* the power grid's via stacks in a routed top (`amm_top:drc`): the deck's run on R-11 had not ended when
-  this was written (D-1, on the floorplan: no judged marker in 416 of 2,080 windows; R-3: 28,041 markers).
 
 Run time: R-11's detailed route took 2 h 59 min at 13 threads (10,995 s for the stage), its ECO stage
 2 h 59 min (the route of 1,210 changed and 1,288 ruled nets: 4,973 violations after the first iteration,
