@@ -173,3 +173,19 @@ markers holds through a whole ECO route. Trunk layers on the final database (``c
 against 67 in R-10's route stage and 134 in R-7: 31 on M4, 6 on M3, 7 on M2 by net, the longest 3.5 um of
 M2 on ``clknet_5_15__leaf_core_clk_regs``. No ``signoff run`` has been made on this slice, and the top of
 record is built on R-7's views, so R-7 stays the slice of record.
+
+Sign-off of R-10's final slice: ``signoff run`` with a scratch copy of ``signoff/amm_slice.toml`` whose
+``[files]`` name R-10's folder (so the configuration is called ``s9_slice``), ``-j 3``, beside the top's
+drc run, 2,300 s. 28 checks passed, among them slack (36 of 36), clocks, electrical, ir, routing, drc
+(3 of 3), lvs, gatesim, mutants and coverage; ``record`` stopped with an error, since
+``runs/signoff.csv`` has no row for that configuration's name::
+
+    SIGNOFF FAIL s9_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+    figures: ... cell_area_um2=4637.2 wire_length_um=1.5799e+05 power_mw=35.477 setup_slack_ns=0.10764
+    hold_slack_ns=0.006037
+
+R-7's sign-off figures: setup +105.2 ps, hold +7.5 ps, 4,647 um2, 158,067 um, 35.489 mW. So R-10 meets every
+sign-off check that R-7 meets, with 55 trunk segments off M5-M6 against R-7's 134. It is not the slice of
+record: the routed top (R-11) is built on R-7's views, and a top on R-10's views would be a new top run
+from its floorplan, since every top stage reads the slice's views.

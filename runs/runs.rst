@@ -37,7 +37,7 @@ R-8    amm_top     clock tree           -57.3        -145.6     -151.6  n/a     
 C-2    amm_top     clock tree, trials   -216.9       n/a        -172.7  0         n/a   raw tree; M2/M3 routing trial
 C-3    amm_top     clock tree, trials   -212.5       n/a        -179.4  n/a       n/a   repair with graph rebuild
 R-9    amm_top     global route, stop   -41.5        -136.3     +0.05   0         n/a   on R-7's views, density 0.35
-R-10   amm_slice   final, no sign-off   -1.9         n/a        +6.8    0         0     55 trunk segments off M5-M6
+R-10   amm_slice   GDS, sign-off        +107.6       0          +6.0    0         0     scratch config; 55 trunk segs
 R-11   amm_top     GDS, sign-off only   -15.9        -83.2      -184.1  0         0     deck clean; 352 slew pins
 D-1    amm_top     grid, sign-off deck  n/a          n/a        n/a     n/a       0     floorplan GDS, 416 windows
 =====  ==========  ===================  ===========  =========  ======  ========  ====  =========================

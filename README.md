@@ -27,7 +27,8 @@ clock-gate skew pass: routed with no router violation, through its ECO and final
 and through `signoff run --only` in two runs, drc alone and every other check but bench, coverage,
 mutants, faults and record, so it has no sign-off verdict. R-3, built on the first routed slice's views before the
 closure fixes, is the last top with a whole sign-off run. R-10, a slice run with the current flow, went
-through its ECO and final stages with no router violation and has no sign-off run yet.
+through its ECO and final stages with no router violation and passed every check of a `signoff run` on a
+scratch copy of the slice's configuration but `record`.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -134,7 +135,10 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 * the slice's clock trunk layers, 134 segments off M5-M6 (R-7). R-10, a slice run with the trunk spacing
   rule and guide copies, went through its ECO and final stages with no router violation (the ECO routes
   every net with a non-default rule again, since the router cannot read back where it narrowed such a net
-  at its pins) and has 55 segments, the longest 3.5 um of M2; it has had no sign-off run of record yet;
+  at its pins) and has 55 segments, the longest 3.5 um of M2. Its `signoff run` (a scratch copy of the slice's
+  configuration pointed at its folder) passed 28 checks with setup +107.6 ps and hold +6.0 ps, and stopped
+  only at `record`, which has no row for that copy's name. The top is built on R-7's views, so R-7 stays
+  the slice of record;
 * the routed top's figures (R-11 after its ECO stage, `signoff run --only`, see the table): setup -15.9 ps
   on 18 endpoints, hold -7.7 ps at FF on input ports and -184.1 ps in the shift mode from `scan_en` to the
   spine registers (no flow stage times `scan_en`, which the flow's constraints hold; a hold repair with it
