@@ -128,7 +128,7 @@ both levels with its testbench, coverage and mutants above their bars at both le
 GDS on its 53% outline with SIGNOFF PASS (R-7), setup, hold, data slew and clock slew met at every corner and mode,
 51.93% utilization, 6.06% SLVT and its four scan chains flushed; the top's scan chains, all 37 flushed in
 R-3; channels (11.88 um) and the top's SLVT share (8.72%) in R-3; the hand-off scripts (`make handoff`),
-run on R-4's slice and a copy of R-3's top; CI at 14 min 18 s on six threads (commit 62e05c5, clean clone, beside one flow run of eight threads), at 26 min 4 s on four threads beside three flow runs (commit ec76232), and at 26 min 46 s on four threads beside two routes (commit 345778d).
+run on R-4's slice and a copy of R-3's top; CI at 14 min 18 s on six threads (commit 62e05c5, clean clone, beside one flow run of eight threads), at 26 min 4 s on four threads beside three flow runs (commit ec76232), at 26 min 46 s on four threads beside two routes (commit 345778d), and at 13 min 56 s on eight threads beside a slice sign-off run (commit 4d51595).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
