@@ -14,12 +14,14 @@ amm_top_ARGS = NUM_CORES=8 PLATFORM_TCL=flow/common/session.tcl SLICE_VIEWS=$(ab
 # threads busy for 72 min), so the route and ECO stages take 13 of the machine's 15 cores. The count is pinned,
 # since the router's result depends on it, and it counts in those two stages' manifests only.
 amm_top_ARGS.route = NUM_CORES=13
-amm_top_ARGS.eco = NUM_CORES=13 HOLD_SLACK_MARGIN=10
+amm_top_ARGS.eco = NUM_CORES=13 HOLD_SLACK_MARGIN=10 ECO_PLANNED_DELAY_TCL=flow/amm_top/eco_scan_enable.tcl
 
 # The ECO stage repairs hold to 10 ps inside the limit, as the slice's stages do: on R-11's top its repair
 # ended at +0.072 ps on the placement estimate of the nets it built, and the extraction after the route read
 # -9.3 ps at the fast corner (sign-off -7.7 ps, 81 endpoints, input ports to their registers). The setting
-# counts in the ECO stage's manifest only, so no earlier stage reruns.
+# counts in the ECO stage's manifest only, so no earlier stage reruns. The ECO stage also builds the scan
+# enable's planned hold delay (flow/amm_top/eco_scan_enable.tcl), which the shift mode needs and the flow's
+# constraints, holding scan_en at 0, do not time.
 
 # Files that no setting names: the constraints and what they source, and the outline that the floorplan
 # scripts source
@@ -27,6 +29,7 @@ amm_top_FILES.floorplan = constraints/amm_top.func.sdc flow/common/longlife.tcl 
     flow/common/stages.mk flow/common/session.tcl flow/amm_top/outline.tcl
 
 amm_top_FILES.grt = flow/common/clock_layers.tcl flow/common/clock_trunk_nets.tcl
+amm_top_FILES.eco = flow/amm_top/eco_scan_enable.tcl
 amm_top_FILES.cts = constraints/amm_top.func.sdc flow/common/longlife.tcl /opt/signoff/sdc.tcl flow/common/clock_repair.tcl flow/common/scan_reorder.tcl
 
 $(eval $(call orfs_block,amm_top))

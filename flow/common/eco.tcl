@@ -198,6 +198,13 @@ if {$misses_before > 0 || $cap_misses > 0} {
     puts "eco: no slew or capacitance miss, no repair of either"
 }
 
+# A level's own planned delays, which the loaded constraints do not time (the top's scan enable:
+# flow/amm_top/eco_scan_enable.tcl). Its cells count as added below, so they are legalized and routed.
+if {[env_var_exists_and_non_empty ECO_PLANNED_DELAY_TCL]} {
+    puts "eco: planned delays from $::env(ECO_PLANNED_DELAY_TCL)"
+    source $::env(ECO_PLANNED_DELAY_TCL)
+}
+
 # Repair hold where it misses
 if {[worst_slack -min] < 0} {
     puts "eco: repairing hold"
