@@ -148,6 +148,42 @@ foreach inst [$block getInsts] {
 }
 set pins_before [net_pins]
 
+# Run repair_design on the named nets alone, every other signal net held do-not-touch for the while
+proc repair_only {names args} {
+    set marked {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]
+            || [lsearch -exact -sorted $names [$net getName]] >= 0} {
+            continue
+        }
+        $net setDoNotTouch 1
+        lappend marked $net
+    }
+    puts "eco: repairing [llength $names] nets, [llength $marked] other nets held"
+    repair_design {*}$args
+    foreach net $marked {
+        $net setDoNotTouch 0
+    }
+}
+
+# The nets among those named that drive an output port
+proc port_nets {names} {
+    set ports {}
+    foreach name $names {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: no net $name"
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend ports $name
+                break
+            }
+        }
+    }
+    return [lsort $ports]
+}
+
 # Repair slew and capacitance on the nets with a pin over a limit, to 20% inside the limits. Unchanged nets
 # are read from their extracted wires, which put the worst pin 2.6 ps above sign-off's reading, so a net
 # under the limits here is left as it is. The nets that the repair builds are estimated from placement,
@@ -161,17 +197,8 @@ set pins_before [net_pins]
 set cap_misses [sta::max_capacitance_violation_count]
 if {$misses_before > 0 || $cap_misses > 0} {
     set repair_nets [missing_nets before]
-    set held {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]
-            || [lsearch -exact -sorted $repair_nets [$net getName]] >= 0} {
-            continue
-        }
-        $net setDoNotTouch 1
-        lappend held $net
-    }
     puts "eco: repairing slew and capacitance on [llength $repair_nets] nets ($misses_before slew and\
-        $cap_misses capacitance misses), [llength $held] other nets held"
+        $cap_misses capacitance misses)"
     # The constraints hold the scan enable (and at the top the test mode) at 0, so their nets are repaired
     # with that hold lifted. On R-11's top the scan-enable net of a clock-gate clone 200 um from its
     # original (net124363) read 342 ps before and after a repair that held it; lifted, in a scratch session
@@ -180,19 +207,31 @@ if {$misses_before > 0 || $cap_misses > 0} {
     foreach {port value} $held_ports {
         unset_case_analysis [get_ports $port]
     }
+    est::set_parasitics_src placement
+
     # A net into an output port is not split for its slew, since the port has no slew limit of its own:
     # on R-11's repaired top, reg_rdata[3] (173 um from its BUFx16f, routed on M2 and M3) read 328 ps on the
     # estimate, and repair_design found the miss and inserted nothing. A limit on the wire length splits
     # such a net. On that net and two like it, in a scratch session, 60 um gave 87 ps at the slow corner,
-    # 40 um 61 ps and 30 um 56 ps (with RSZ-0065: under 173 um the wires' delay grows). It applies only to
-    # the nets given to the repair.
-    est::set_parasitics_src placement
-    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 30 -verbose
+    # 40 um 61 ps and 30 um 56 ps (with RSZ-0065: under 173 um the wires' delay grows). The limit is given
+    # to those nets alone. Given to all 405 of R-11's repaired nets, with the scan-enable nets freed as well,
+    # the repair inserted 831 buffers in 399 nets (396 in 371 without either change), and setup read
+    # -166.7 ps when its repair began (-103.4 ps without either).
+    set output_nets [port_nets $repair_nets]
+    set other_nets {}
+    foreach name $repair_nets {
+        if {$name ni $output_nets} {
+            lappend other_nets $name
+        }
+    }
+    if {[llength $output_nets] > 0} {
+        repair_only $output_nets -slew_margin 20 -cap_margin 20 -max_wire_length 30 -verbose
+    }
+    if {[llength $other_nets] > 0} {
+        repair_only $other_nets -slew_margin 20 -cap_margin 20 -verbose
+    }
     foreach {port value} $held_ports {
         set_case_analysis $value [get_ports $port]
-    }
-    foreach net $held {
-        $net setDoNotTouch 0
     }
 } else {
     puts "eco: no slew or capacitance miss, no repair of either"
