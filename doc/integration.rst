@@ -8,12 +8,15 @@ are on M9, and a 40 x 40 um keep-out on its south edge is left for the chip's pr
 This guide gives what you need to place, connect, time and test the block. The protocols at the ports are
 specified in *Brenner-AMM ports and registers*.
 
-Unless a figure says otherwise, it comes from run R-3, the top routed on the first routed slice (R-1),
-and was read from R-3's routed database (``openroad -threads 2`` on ``6_final.odb``, and its DEF) or from
-its sign-off reports. R-3 is not signed off. Its repair after global routing was skipped, so its timing and slew misses
-are larger than a finished run's. The run of record builds the top on the slice of the 53% outline
-(100.872 x 135 um) and has not been built yet. Its outline, pin positions, chain lengths and timing are
-therefore not known, and this guide says where they will differ from R-3.
+The block is not signed off. The top of record is run R-11, routed on the routed views of the slice of
+record (run R-7) and taken through the second attempt of its ECO stage and its final stage. The slice,
+R-7, passed its own ``signoff run`` with SIGNOFF PASS. The top went through ``signoff run --only`` with
+every check but drc, bench, coverage, mutants, faults and record (``build/signoff/top_r13_rest``), and
+through drc in a run of its own (``build/signoff/top_r13_drc``), so it has no sign-off verdict. Each figure
+below names its run and what was read to get it. Figures of the layout were read by short Python
+scripts from R-11's final DEF as sign-off read it (``layout/final.def`` of its sign-off run), and the
+others from the sign-off reports, or from a replay of the sign-off timing in OpenROAD, as each section
+says.
 
 Outline and layers
 ==================
@@ -21,22 +24,23 @@ Outline and layers
 Signals route on M1 to M7 inside the block, and its supply mesh covers it on M8 and M9, so chip signals
 go around it.
 
-=============================  ========================  ======================================
-Item                           R-3 (um)                  Run of record (um)
-=============================  ========================  ======================================
-Block outline                  465.264 x 358.56          511.92 x 393.12
-Slice                          89.208 x 135 (R-1)        100.872 x 135
-Monitor keep-out, x by y       212.632 to 252.632,       235.96 to 275.96, 0 to 40
-                               0 to 40
-West pin strip, x              192.456 to 212.632        215.784 to 234.46
-East pin strip, x              252.632 to 272.16         277.46 to 295.488
-=============================  ========================  ======================================
+=============================  ======================================  ===================================
+Item                           R-11 (um)                               Read from
+=============================  ======================================  ===================================
+Block outline                  511.92 x 393.12, core 507.6 x 388.8     ``DIEAREA`` and the sign-off report
+Slice (R-7)                    100.872 x 135                           slice sign-off report
+Bottom row of slices, x        2.16, 114.912, 295.488, 408.24 (R0)     slice placements in the DEF
+Top row of slices, x           35.856, 148.608, 261.36, 374.112 (MX)   slice placements in the DEF
+Channels between slices        11.88                                   slice placements in the DEF
+Monitor keep-out, x by y       235.96 to 275.96, 0 to 40               ``BLOCKAGES`` in the DEF
+West pin strip, x              215.784 to 234.46                       ``flow/amm_top/pins.tcl``
+East pin strip, x              277.46 to 295.488                       ``flow/amm_top/pins.tcl``
+=============================  ======================================  ===================================
 
-The run-of-record figures were computed with ``top_outline`` of ``flow/amm_top/outline.tcl`` for the
-100.872 x 135 um slice, and no layout of that size exists yet. The outline follows the slice, so a later
-change of the slice's size moves every figure in this guide that depends on it. Since R-3, the pin strips
-stop 1.5 um short of the keep-out (``flow/amm_top/pins.tcl``), because R-3's pins at its edges left four
-spacing markers against its routing obstruction.
+The bottom row sits at y = 2.16 um and the top row at y = 255.96 um. The outline follows the slice
+(``top_outline`` of ``flow/amm_top/outline.tcl``), so a change of the slice's size moves every figure
+in this guide that depends on it. The pin strips run from the slices to 1.5 um short of the keep-out,
+because R-3's pins at the keep-out's edges left four spacing markers against its routing obstruction.
 
 Pins
 ====
@@ -46,6 +50,11 @@ in the order given below, on slots two routing tracks apart on each of its layer
 layers are merged by position, so neighbouring pins take the layers in turn (M3, M5, M7 on the south edge).
 Inside a channel the pins run ``valid``, ``data[0]`` up to the top data bit, then ``ready``.
 
+The positions below are pin centres along the edge in R-11's final DEF, read by a Python script that
+takes each pin's edge, layer and position. The same script confirmed the order of the pins inside every
+channel, of the register port's pins and of the test pins, and the order of the bundles along the south
+edge.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 7 9 34 20
@@ -54,60 +63,60 @@ Inside a channel the pins run ``valid``, ``data[0]`` up to the top data bit, the
      - Edge
      - Layers
      - Order
-     - R-3 position (um)
+     - R-11 position (um)
    * - ``ingress0``, ``dispatch0``, ``ingress1``, ``dispatch1``
      - south
      - M3, M5, M7
      - west to east in that order, in the strip west of the keep-out
-     - x 192.465 to 212.624
+     - x 215.793 to 234.441
    * - ``ingress2``, ``dispatch2``, ``ingress3``, ``dispatch3``
      - south
      - M3, M5, M7
      - west to east in that order, in the strip east of the keep-out
-     - x 252.657 to 272.097
+     - x 277.497 to 295.425
    * - ``completion0``, ``completion1``
      - north
      - M5, M7
      - west to east, above the north-east region
-     - x 428.364 to 461.772
+     - x 475.020 to 508.432
    * - ``core_clk``
      - north
      - M7
-     - at the centre of the north edge
-     - x 231.696
+     - at the centre of the north edge, on the first M7 slot from 1 um west of the centre
+     - x 254.992
    * - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_rdata``,
        ``reg_ack``
      - west
      - M4, M6
      - south to north in that order, bus bits from bit 0, beside the north-west region
-     - y 226.448 to 349.968
+     - y 261.008 to 384.528
    * - ``core_rst_n``, ``test_mode``, ``scan_en``, chains 0 to 7, 16 to 23 and 32 to 36
      - west
      - M4, M6
      - south to north, then ``scan_in[c]`` and ``scan_out[c]`` for each chain in turn, beside the spine
-     - y 142.188 to 214.764
+     - y 142.188 to 248.556
    * - Chains 8 to 15 and 24 to 31
      - east
      - M4, M6
      - south to north, ``scan_in[c]`` and ``scan_out[c]`` for each chain in turn, beside the spine
-     - y 142.188 to 214.092
+     - y 142.188 to 247.596
 
-Each of the eight south bundles took a quarter of its strip, about 5 um for 130 pins, which is a pin every
-0.038 um across the three layers. The scan pins of the eastern slices leave on the east edge, near those
-slices.
+R-11 has 1,271 signal pins. Each of the eight south bundles takes a quarter of its strip, 4.4 to 4.6 um
+for 130 pins, which is a pin about every 0.035 um across the three layers. The scan pins of the eastern
+slices leave on the east edge, near those slices.
 
-=====  ===================  ======================
-Layer  Width x depth (um)   Used on
-=====  ===================  ======================
-M3     0.018 x 0.072        south
-M4     0.024 x 0.096        west, east
-M5     0.024 x 0.096        south, north
-M6     0.032 x 0.128        west, east
-M7     0.032 x 0.128        south, north
-=====  ===================  ======================
+=====  ===================  ================  ==================
+Layer  Width x depth (um)   Used on           Pins in R-11
+=====  ===================  ================  ==================
+M3     0.018 x 0.072        south             452
+M4     0.024 x 0.096        west, east        69 west, 19 east
+M5     0.024 x 0.096        south, north      337 south, 38 north
+M6     0.032 x 0.128        west, east        61 west, 13 east
+M7     0.032 x 0.128        south, north      251 south, 31 north
+=====  ===================  ================  ==================
 
-Depth is measured inward from the edge. In the run of record the south bundles fill the strips of the
-table in `Outline and layers`_, and the other edges keep the same order on longer segments.
+Depth is measured inward from the edge. The sizes and counts were read from the pin shapes of R-11's
+final DEF.
 
 Clocks
 ======
@@ -115,8 +124,8 @@ Clocks
 =============  ======================  ==========================  ==========  ========================
 Clock          Pin                     Functional mode             Shift mode  Uncertainty in the block
 =============  ======================  ==========================  ==========  ========================
-``core_clk``   north centre, M7        800 MHz                     100 MHz     setup 38 ps, hold 10 ps
-``reg_clk``    west, M4 or M6          100 MHz, asynchronous to    100 MHz     setup 38 ps, hold 10 ps
+``core_clk``   north, x 254.992, M7    800 MHz                     100 MHz     setup 38 ps, hold 10 ps
+``reg_clk``    west, y 261.008, M6     100 MHz, asynchronous to    100 MHz     setup 38 ps, hold 10 ps
                                        ``core_clk``
 =============  ======================  ==========================  ==========  ========================
 
@@ -124,21 +133,33 @@ Your clocks must fit within that uncertainty. The block's constraints drive ever
 ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF, so drive the pins at least that strongly and load
 them no more. Inside the block the clock slew limit is 40 ps and the data slew limit 60 ps.
 
-Port budgets count from the mean clock arrival at the block's port registers, not from the edge at the
-clock pin. Balance the chip's registers on these paths to that arrival, as the top balances its own
-registers at each slice boundary to the slice's insertion delay. A Liberty view written with the tree
-propagated, as the slice's views are, holds that arrival in its arcs to and from the clock pin. R-3's
-sign-off timing placed the mean arrival here:
+Port budgets count from the mean clock arrival over the top's own registers, not from the edge at the
+clock pin. The slices' clock pins and the clock gates are left out of the mean, which the constraints
+take from ``at_mean_arrival`` of the sign-off command's SDC procedures as the register nearest to it.
+Balance the chip's registers on these paths to that arrival, as the top balances its own registers at
+each slice boundary to the slice's insertion delay. A Liberty view written with the tree propagated, as
+the slice's views are, holds that arrival in its arcs to and from the clock pin.
 
-=============  =========  =========  =========
-Clock          SS (ps)    TT (ps)    FF (ps)
-=============  =========  =========  =========
-``core_clk``   653.4      478.3      396.3
-``reg_clk``    159.6      112.9      91.1
-=============  =========  =========  =========
+The arrivals and insertion delays below are R-11's, second ECO attempt, in the functional mode. The mean
+is the clock arrival figure of its sign-off report at each corner, over 9,002 ``core_clk`` and 57
+``reg_clk`` registers. The range is the lowest and highest register arrival of the sign-off timing's
+sink table at each corner. The slice's insertion is the rising edge's clock tree path of R-7's Liberty
+views (``build/amm_slice/final_views``), shortest to longest.
 
-In R-3 the tree stage reported 351 to 830 ps of insertion at the slow corner for the top's registers.
-The run of record has a different tree, so its arrivals will differ.
+=========================================  ================  ================  ================
+Figure                                     SS (ps)           TT (ps)           FF (ps)
+=========================================  ================  ================  ================
+``core_clk`` mean arrival, top (R-11)      703.0             521.6             438.8
+``core_clk`` register arrivals (R-11)      608.4 to 825.6    452.6 to 615.1    382.4 to 520.8
+``reg_clk`` mean arrival, top (R-11)       169.1             121.8             99.8
+``reg_clk`` register arrivals (R-11)       166.4 to 181.6    119.4 to 132.4    97.4 to 109.6
+``core_clk`` insertion in a slice (R-7)    206.9 to 311.7    157.8 to 239.7    130.2 to 199.3
+=========================================  ================  ================  ================
+
+The port registers of R-11 lie further from that mean than the 62.5 ps that sign-off allows. Its clocks
+check reads a port skew of 122.7 ps at SS, 86.6 ps at TT and 68.1 ps at FF in the functional mode, the
+worst at ``u_dispatch_xbar.gen_channel[3].output_data[23]`` (825.6 ps against the mean of 703.0 ps at SS),
+with 512 of the 1,372 port registers over at SS.
 
 Resets
 ======
@@ -167,8 +188,15 @@ Port budgets
 The budgets below are the block's constraints (``constraints/amm_top.func.sdc`` and
 ``constraints/amm_top.shift.sdc``). The block meets its side of each budget at the registers that the table
 names, which are placed beside the pins except for the dispatch readies, which reach the landing buffers
-of the dispatch crossbar. The slack is the worst of every port in the group, read from the per-endpoint
-slack tables of R-3's sign-off timing, setup at the slow corner and hold at the worst corner.
+of the dispatch crossbar.
+
+The slacks are those of R-11's second ECO attempt. Each is the worst path from or to any port of its
+group, setup at SS and hold at the worst of SS, TT and FF, with the corner in brackets. They were read by
+running the timing session of R-11's sign-off again at each corner and mode, on the same database,
+parasitics and constraints, with a query of the worst path of each port group in place of its reports.
+Every miss below agrees with the per-endpoint slack tables of the sign-off timing (``sta.tsv`` of each
+corner and mode). The top's ECO will be run a third time, with a planned delay on ``scan_en``, and this
+table may then change.
 
 .. list-table::
    :header-rows: 1
@@ -179,111 +207,134 @@ slack tables of R-3's sign-off timing, setup at the slow corner and hold at the 
      - Input
      - Output
      - Registered at
-     - R-3 setup (ps)
-     - R-3 hold (ps)
+     - R-11 setup (ps)
+     - R-11 hold (ps)
    * - ``ingressP_valid``, ``ingressP_data``
      - core_clk
      - 500 ps
      -
      - port register and port clock gate of ``gen_ingress[P].u_ingress_port``
-     - -22.7
-     - +3.8 (FF)
+     - +47.9
+     - -7.7 (FF)
    * - ``ingressP_ready``
      - core_clk
      -
      - 625 ps
      - ``in_ready`` of the same port
-     - +325.8
-     - +86.1 (FF)
+     - +310.2
+     - +97.9 (FF)
    * - ``dispatchP_valid``, ``dispatchP_data``
      - core_clk
      -
      - 625 ps
      - ``output_data`` and ``valid_q`` of ``u_dispatch_xbar``
-     - +86.9
-     - +60.1 (FF)
+     - +27.6
+     - +103.0 (FF)
    * - ``dispatchP_ready``
      - core_clk
      - 500 ps
      -
      - ``valid_q``, landing-buffer state and load gates of ``u_dispatch_xbar``
-     - +26.1
-     - -40.2 (FF)
+     - +6.9
+     - +0.7 (SS)
    * - ``completionC_valid``, ``completionC_data``
      - core_clk
      - 560 ps
      -
      - entry registers and clock gates of ``u_completion_portC``
-     - -4.2
-     - +84.1 (FF)
+     - +35.8
+     - +71.3 (FF)
    * - ``completionC_ready``
      - core_clk
      -
      - 625 ps
      - ``in_ready`` of the same port
-     - +117.8
-     - +202.5 (FF)
+     - +174.9
+     - +164.2 (FF)
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - reg_clk
      - 4 ns
      -
      - crossing registers and request register of ``u_reg_port``
-     - +5,715.4
-     - -1.3 (FF)
+     - +5,707.7
+     - +2.9 (FF)
    * - ``reg_ack``, ``reg_rdata``
      - reg_clk
      -
      - 4 ns
      - ``reg_ack`` and ``reg_rdata`` registers of ``u_reg_port``
-     - +5,237.7
-     - +110.1 (FF)
+     - +5,241.8
+     - +104.5 (FF)
    * - ``core_rst_n``
      - core_clk
      - 500 ps
      -
      - first stage of its synchronizer
-     - +154.0
-     - +24.2 (FF)
+     - +313.4
+     - +3.3 (FF)
    * - ``reg_rst_n``
      - reg_clk
      - 4 ns
      -
      - first stage of its synchronizer
-     - +5,760.2
-     - +21.1 (FF)
+     - +5,777.8
+     - +13.3 (FF)
    * - ``scan_in``, ``scan_out``
      - the chain's clock
      - 500 ps
      - 625 ps
      - first and last flop of each chain
-     - +108.9
-     - +19.5 (FF)
-   * - Every port in shift mode
+     - +15.2
+     - +16.2 (FF)
+   * - ``scan_en`` in shift mode
+     - both
+     - 3 ns
+     -
+     - scan enables of every flop and test enables of every clock gate
+     - +2,129.2
+     - -184.1 (SS)
+   * - Every other port in shift mode
      - both
      - 3 ns
      - 3 ns
      -
-     -
-     -
+     - +3,601.7
+     - -7.7 (FF)
 
 The register port's crossing into the core is bounded to one core cycle, and ``reg_rdata`` to one
 ``reg_clk`` period, by ``set_max_delay``. Both are written with their reasons in the functional SDC.
 
-R-3 misses four budgets. The valids of ingress port 0 and completion port 1 reach the enables of clock
-gates, whose check comes earlier than a flop's setup, and miss by 22.7 and 4.2 ps at the slow corner.
-``dispatch1_ready`` misses hold by 40.2 ps at the fast corner at ``valid_q``, whose clock pin sat at the
-end of a 96 um wide leaf of the register tree with 253.7 ps of slew. The tree of later runs keeps register
-leaves within 20 um (``flow/amm_top/config.mk``). ``reg_wdata[12]`` misses hold by 1.3 ps at the fast corner.
-R-3 skipped repair after global routing, and whether the run of record meets these budgets is not known
-until it is built and signed off.
+R-11 meets every setup budget and misses two hold budgets.
+
+* The data inputs of ingress ports 1 to 3 miss hold at FF on 80 bits, by at most 7.7 ps
+  (``ingress1_data[37]``, then 6.9 ps at ``ingress2_data[58]`` and 4.2 ps at ``ingress3_data[31]``), at
+  their port registers. The same paths miss in shift mode, since the minimum input delay is 0 in both
+  modes. Port 0 meets.
+* In shift mode ``scan_en`` misses hold by 184.1 ps at SS on 28 endpoints, 117.0 ps at TT on 21 and
+  113.3 ps at FF on 31, at the scan enables of the request crossbar's spine registers
+  (``u_request_xbar.gen_slice[0].spine_data[37]`` is the worst). No flow stage has repaired these paths
+  yet, and the third ECO attempt adds a delay on ``scan_en`` for them.
+
+``dispatch1_ready`` meets hold at SS by only 0.7 ps at ``valid_q`` of its channel. The worst setup of
+R-11 (-15.9 ps at SS on 18 endpoints) lies inside the request crossbar's spine and on no port path.
+Flat timing of R-11 with R-7's slice netlists and parasitics (``make flat-timing-all``) reads these
+port paths lower than sign-off does, with hold at -20.9 ps from ``dispatch1_ready`` at SS and -20.1 ps
+from ``ingress1_data[37]`` at FF. Why the two timings differ there has not been traced.
+
+Some outputs of R-11 switch slower than the block's own 60 ps data slew limit into the 10 fF load of its
+constraints. The sign-off slew table at SS lists 143 output pins over it: 101 bits of the dispatch data,
+24 of ``reg_rdata``, 12 ``scan_out`` pins, ``reg_ack`` and five readies. The worst is ``reg_rdata[3]`` at
+323.0 ps at SS and 312.9 ps at FF. Allow for these transitions at your receivers until a later run
+repairs them.
 
 Power
 =====
 
-``VDD`` and ``VSS`` are pins on M9 only. They are vertical straps 1.6 um wide across the whole height of
-the core, alternating every 5.4 um, so each net has a strap every 10.8 um. In R-3 the first strap from the
-west is ``VSS`` at x = 4.06 um, and there are 42 ``VDD`` and 43 ``VSS`` straps from y = 2.151 um to the
-top of the core. Feed them from the chip's bumps on M9.
+``VDD`` and ``VSS`` are pins on M9 only. They are vertical straps 1.6 um wide from y = 2.151 um to
+y = 390.969 um, across the whole height of the core, alternating every 5.4 um, so each net has a strap
+every 10.8 um. In R-11's final DEF each net has 47 straps. The first from the west is ``VSS``, from
+x = 4.06 to 5.66 um, and the first ``VDD`` strap is 5.4 um east of it. Feed them from the chip's bumps on
+M9.
 
 =========  ========================================================  ===========================================
 Layer      ``amm_top`` (``flow/amm_top/pdn.tcl``)                    ``amm_slice`` (``flow/amm_slice/pdn.tcl``)
@@ -300,30 +351,45 @@ M9         vertical straps 1.6 um wide, a pair every 10.8 um, the    none
            block's supply pins
 =========  ========================================================  ===========================================
 
-The vias from M5 to M8 are stacks of one column of seven cuts at 78 nm pitch. R-3 was built with the
-grid tool's default stacks, whose V6 spacing and M6 width gave its sign-off DRC 28,041 markers. The new
-stacks were checked only in a scratch grid run on R-3's floorplan, and no routed top has them yet.
+The vias from M5 to M8 are stacks of one column of seven cuts at 78 nm pitch. R-11 was built with them,
+and its sign-off DRC found no judged marker in the 416 of the die's 2,080 windows that the deck drew
+(129,320 markers lie in 17 rules that stock blocks break too, and are not judged). The other windows were
+not run.
 
-The static IR-drop limit of 2% is shared between the levels, because their drops add.
+The static IR-drop limit of 2% is split between the levels, because their drops add.
 
-=========  ======  =============  ============================  ======================================
-Level      Share   At 0.70 V      Measured                      Run
-=========  ======  =============  ============================  ======================================
-Slice      0.5%    3.5 mV         0.32% (2.23 mV)               R-4, sign-off ``ir`` check
-Top        1.5%    10.5 mV        1.23% (8.59 mV) on ``VDD``,   R-3 on R-1's slices, sign-off ``ir``
-                                  0.99% on ``VSS``              check run alone
-Total      2.0%    14.0 mV        1.55%                         sum of the two rows
-=========  ======  =============  ============================  ======================================
+=========  ======  =============  ====================================  ======================================
+Level      Share   At 0.70 V      Measured                              Run
+=========  ======  =============  ====================================  ======================================
+Slice      0.5%    3.5 mV         0.32% (2.23 mV on ``VSS``, 2.22 mV    R-7, sign-off ``ir`` check
+                                  on ``VDD``)
+Top        1.5%    10.5 mV        2.57% (17.98 mV) on ``VSS``, 1.07%    R-11 second ECO attempt on R-7's
+                                  (7.47 mV) on ``VDD``                  slices, sign-off ``ir`` check
+Total      2.0%    14.0 mV        2.89% on ``VSS``, 1.39% on ``VDD``    sum of the two rows
+=========  ======  =============  ====================================  ======================================
 
-Both drops are static, at the typical corner, with the workload run's activity and the specified memory
-power (4 mW for each 256x128 memory and 2.5 mW for each 128x64 at 800 MHz). Sign-off fed each net over all
-of its M9 pin shapes along their whole length. No bump pitch has been analysed for this block, so this
-guide states none. The drop along the M9 straps between your bumps comes on top of the figures above, and
-it must be analysed with your bump plan before the top's share can be called met.
+The top's ``VSS`` drop misses its share, and with it the total. Both drops are static, at the typical
+corner, with the workload run's activity and the specified memory power (4 mW for each 256x128 memory and
+2.5 mW for each 128x64 at 800 MHz). Sign-off fed each net over all of its M9 pin shapes along their whole
+length.
 
-At the typical corner, with the workload run's activity and without glitches, a slice takes 33.8 mW (R-4)
-and the top's own cells 8.2 mW (R-3, the instance table of its sign-off power check). Eight R-4 slices and
-R-3's top add up to about 278 mW.
+The ``VSS`` miss lies in one row. Every ``VSS`` node of R-11 that drops more than 1.5% is on the rail at
+y = 138.24 um, between x = 50.2 and 94.5 um, at the foot of the top's first row above ``u_slice0``, and the
+worst is
+``delaybuf_91_core_clk`` at x = 78.246 um (the node voltages of the sign-off ``ir`` check). The average
+drop is 0.2 mV on both nets. In R-11's final DEF the top grid's M5 ``VSS`` straps from x = 26.46 to
+91.26 um start at y = 138.757 um, above that rail, and their first M8 ``VSS`` strap is at y = 144.46 um,
+since the M8 strap below it is over the slice. The rail's nearest vias to M5 are on the
+straps at x = 15.66 and 102.06 um, which reach down to y = 138.217 um, so the row is fed only along its
+M1 and M2 rails over the 86.4 um between them. This is open, and the grid has not been changed for it.
+
+No bump pitch has been analysed for this block, so this guide states none. The drop along the M9 straps
+between your bumps comes on top of the figures above, and it must be analysed with your bump plan before
+the top's share can be called met.
+
+At the typical corner, with the workload run's activity and without glitches, a slice takes 35.5 mW
+(R-7, sign-off power check) and the top's own cells 10.8 mW (R-11, the instance table of its sign-off
+power check). R-11's power check counts each slice at R-7's figure and gives 294.7 mW for the block.
 
 Monitor keep-out
 ================
@@ -332,17 +398,24 @@ The keep-out is a 40 x 40 um square centred on the block's south edge, from the 
 The block leaves it empty below M6.
 
 * No cell of the block stands in it. A placement blockage covers it, and the rows that cross it are split,
-  so no rail or tap lands there (``flow/amm_top/floorplan.tcl``).
-* No wire of the block runs on M1 to M5 in it. Routing obstructions cover it on those layers.
-* Block signal wires cross it on M6 and M7. In R-3, 15 nets crossed it, with 32 wire segments on M6 and
-  15 on M7, and the M8 and M9 supply straps with their vias cross it too.
+  so no rail or tap lands there (``flow/amm_top/floorplan.tcl``). In R-11's final DEF no instance
+  overlaps the square, with each cell's size taken from the kit's LEF.
+* No wire of the block runs on M1 to M5 in it. Routing obstructions cover it on those layers, and R-11's
+  final DEF has no signal wire or via below M6 in it.
+* Block signal wires cross it on M6 and M7. In R-11, 53 nets cross it, with 56 wire segments on M6, 39 on
+  M7 and 42 vias from M6 to M7. The M8 and M9 supply straps cross it too, 7 pieces of M8 and 8 of M9 with
+  28 vias between them. R-3 had 15 nets crossing it.
 
-Your monitor and its wiring must therefore stay on M1 to M5 inside the square, and nothing of yours may use
-M6 and above there. The block's own routing obstructions cover M1 to M5 there, and an abstract written
-with ``-bloat_occupied_layers`` obstructs every used layer over the whole outline, the square included.
-The hand-off abstract is therefore cut open over the square on every layer up to M5, implants and cuts
-included (``scripts/lef_keepout.py``, called by ``make handoff``). On R-3's routed top this left M1 to M5
-and the implant layers open over the square and M6 to M9 obstructed.
+These counts come from a Python read of the routed wires and vias in R-11's final DEF, counting every
+segment whose centre line enters the square. Your monitor and its wiring must therefore stay on M1 to M5
+inside the square, and nothing of yours may use M6 and above there.
+
+The block's own routing obstructions cover M1 to M5 there, and an abstract written with
+``-bloat_occupied_layers`` obstructs every used layer over the whole outline, the square included. The
+hand-off abstract is therefore cut open over the square on every layer up to M5, implants and cuts
+included (``scripts/lef_keepout.py``, called by ``make handoff``). On a copy of R-3's routed top this left
+M1 to M5 and the implant layers open over the square and M6 to M9 obstructed. No abstract of R-11 has been
+written yet.
 
 Scan
 ====
@@ -353,30 +426,40 @@ and ``scan_out[4s+c]``. The top's own flops are stitched after global placement 
 ``flow/common/scan_stitch.tcl``, ``core_clk`` flops into chains 32 to 35 and ``reg_clk`` flops into chain
 36 (``SCAN_CHAIN_MAP`` in ``flow/amm_top/config.mk``). No chain ends on the first stage of a synchronizer.
 
-===========  ==========  ===============================  ================  ============  ===========
-Chains       Clock       Flops                            Pins              Length (R-3)  Output
-===========  ==========  ===============================  ================  ============  ===========
-4s to 4s+2   core_clk    slice s (``u_slice0`` to 7)      west for slices   1,304 each    as shifted
+===========  ==========  ===============================  ================  =============  ===========
+Chains       Clock       Flops                            Pins              Length (R-11)  Output
+===========  ==========  ===============================  ================  =============  ===========
+4s to 4s+2   core_clk    slice s (``u_slice0`` to 7)      west for slices   1,304 each     as shifted
                                                           0, 1, 4 and 5,
                                                           east for 2, 3,
                                                           6 and 7
-4s+3         core_clk    slice s                          as above          1,305         inverted
-32, 34       core_clk    the top's own                    west              2,250         as shifted
-33, 35       core_clk    the top's own                    west              2,251         inverted
-36           reg_clk     the top's own                    west              57            inverted
-===========  ==========  ===============================  ================  ============  ===========
+4s+3         core_clk    slice s                          as above          1,305          inverted
+32, 34       core_clk    the top's own                    west              2,250          as shifted
+33, 35       core_clk    the top's own                    west              2,251          inverted
+36           reg_clk     the top's own                    west              57             inverted
+===========  ==========  ===============================  ================  =============  ===========
 
 The kit's scan flop has only an inverted output, so a chain inverts at every stage, and a pattern shifted
-through a chain of odd length comes out inverted. The lengths were traced from R-3's netlists by
-``make scan-flush LEVEL=amm_top`` (``scripts/scan_flush.py``), which then shifted patterns through all 37
-chains in Verilator with seeds 1 and 2, and every chain passed. R-3's slices are R-1's. R-4's slice has the
-same four chains of 1,304 and 1,305 flops, which the same check passed. The top's chains are stitched by
-location, so their lengths and their order change from run to run. Take the order of each chain from the
+through a chain of odd length comes out inverted. The lengths were traced from R-11's final netlist
+(``layout/final.v`` of its sign-off run) with R-7's slice netlist (``build/signoff/amm_slice/layout/final.v``)
+beneath each slice, by the chain tracer of ``scripts/scan_flush.py`` called from a short Python script
+without its simulation. It walked every chain from ``scan_out`` back to ``scan_in`` and found each chain
+whole, on one clock and with an even number of inverters between its flops, and all 50,795 flops on the
+chains. The shift simulation itself was not run on R-11. It last passed on all 37 chains of R-3, and on
+R-7's four chains.
+
+The order inside a slice is R-7's and is the same in every slice. Chain 0 of a slice runs from
+``u_input.request_in[45]`` next to ``scan_in`` to ``u_input.request_in[78]`` next to ``scan_out``, chain 1
+from ``u_input.request_in[124]`` to ``u_input.completion_in[16]``, chain 2 from ``u_regs.wdata_in[31]`` to
+``u_output.dsp_data[115]`` and chain 3 from ``u_input.request_in[67]`` to ``u_regs.cfg_rdata[22]``. R-11's
+chains 32 to 35 start and end in ``u_reg_port`` (chain 32 from ``access_addr[0]`` to ``access_addr[5]``),
+and chain 36 runs from ``u_reg_reset_sync.stage2`` to ``u_reg_port.request_held``. The top's chains are
+stitched by location, so their order changes from run to run. Take the order of each chain from the
 hand-off netlist, which ``scripts/scan_flush.py`` traces in the same way.
 
 To shift, you hold ``test_mode`` and ``scan_en`` high and both resets high, and run both clocks at
 100 MHz. Every clock gate's test enable is tied to ``scan_en``, so gated registers shift too. A load or
-an unload takes as many cycles as the longest chain, which was 2,251 in R-3.
+an unload takes as many cycles as the longest chain, which is 2,251 in R-11.
 
 Hand-off views
 ==============
@@ -388,7 +471,7 @@ and the commit it was built from. Take file names from the manifest.
 ===================  =======================================  ==============================================
 View                 Corners or modes                         Use
 ===================  =======================================  ==============================================
-GDS                  one                                      layout; the top's GDS contains the slices'
+GDS                  one                                      layout, with the slices inside the top's GDS
 LEF abstract         one                                      pins, obstructions by layer, supply pins
 Liberty              slow, typical and fast                   timing of the block as a cell
 Netlist              one                                      gate-level simulation and timing
@@ -409,41 +492,56 @@ fast       FF, 0.77 V, 0 C           hold, with 3% added to the late clock, whic
 All three corners also carry 5% OCV, early and late, on cells and nets. The kit has one set of
 extraction rules, so one SPEF serves every corner, as in sign-off.
 
-The block's constraints source a sign-off helper (``at_mean_arrival``) that is not handed over, so each
+R-11 was built on R-7's routed slice views in ``build/amm_slice/final_views``, which hold the slice's GDS,
+its LEF abstract and a Liberty view for each of the three corners. The top's flow read the slow and fast
+views for repair, and its sign-off read the view of each corner for timing.
+
+The block's constraints source a sign-off procedure (``at_mean_arrival``) that is not handed over, so each
 hand-off SDC is written from the final database with the clock tree propagated and the mean clock arrival
 resolved to numbers for its corner. Apart from that it has the same clocks, budgets, derates and
 exceptions that sign-off reads. Two kinds of delay stay as they are. A port whose paths all lie under a
 ``set_max_delay -ignore_clock_latency`` bound keeps its raw delay, since the timer drops the reference
 arrival there (the top's ``reg_rdata``). In the top's shift mode, the four delays of ``scan_en`` keep their
 reference pin, a register's clock pin, because that port has paths both under such a bound and outside
-it. They are plain SDC and read without the helper. ``make handoff`` reads each written SDC in a fresh
+it. They are plain SDC and read without that procedure. ``make handoff`` reads each written SDC in a fresh
 ``sta`` session on the hand-off netlist and SPEF and fails unless the worst setup and hold slack of the
-design and of every port equal those of the original constraints within 0.01 ps. If you write constraints of your own, apply the long-life derates from
-``flow/common/longlife.tcl``. It takes its corner role (``slow``, ``typical`` or ``fast``) from the Tcl
-variable ``longlife_role``, set before it is sourced, or else from the environment variable
-``SIGNOFF_ROLE``. It derates the cells listed in ``typical_only_cells`` 10% each way in place of the OCV,
-with the aging added at the slow corner.
+design and of every port equal those of the original constraints within 0.01 ps. If you write
+constraints of your own, apply the long-life derates from ``flow/common/longlife.tcl``. It takes its
+corner role (``slow``, ``typical`` or ``fast``) from the Tcl variable ``longlife_role``, set before it is
+sourced, or else from the environment variable ``SIGNOFF_ROLE``. It derates the cells listed in
+``typical_only_cells`` 10% each way in place of the OCV, with the aging added at the slow corner.
 
 The Liberty views carry no derate. A timing model of R-4's routed slice written at the slow corner by
-``write_timing_model`` came out the same with the long-life derates set and with them removed. You must
-therefore apply the derates in your own timing of the block, as sign-off does for the slices at the top.
-The views model only the paths through the ports.
+``write_timing_model`` came out the same with the long-life derates set and with them removed. This was
+not repeated on R-7. You must therefore apply the derates in your own timing of the block, as sign-off
+does for the slices at the top. The views model only the paths through the ports.
 
-No hand-off set has yet been built from a run of record. The views' sizes, the arrivals resolved into the
+No hand-off set has yet been built from R-7 and R-11. The views' sizes, the arrivals resolved into the
 SDC and the figures that a hand-off run reports will come from that run.
 
 Estimates and open items
 ========================
 
-Several figures in this guide rest on models or runs that are not final.
+The top is not signed off, and several figures in this guide rest on models or runs that are not final.
+The open items stand in ``signoff/pending`` with their figures.
 
 * The memories have only typical views, which every corner derates 10% each way, so every slack is an
   estimate. Their power for the IR drop is the specified figure, not a measured one.
-* R-3's top was timed in sign-off with the slices as Liberty views of R-1, and flat timing used R-1's
-  netlists and parasitics. Neither has been repeated with R-4's slice.
-* R-3 misses setup by 122.9 ps at the slow corner and hold by 59.9 ps at the fast corner, with 2,740 pins
-  over the data slew limit, after a run without repair after global routing. The worst slack of each
-  level, mode and corner is in *Worst slack under derate*.
-* The IR drop was found with ideal supplies on the M9 pins, without bumps.
-* ``make handoff`` was run on R-4's slice and a copy of R-3's top, not on runs of record. The SDC check
+* R-11 was timed in sign-off with the slices as R-7's Liberty views. Its sign-off run reads setup
+  -15.9 ps at SS on 18 endpoints in the request crossbar's spine, hold -7.7 ps at FF on 81 endpoints (80
+  of them port registers of ingress data) and -184.1 ps in shift mode from ``scan_en``. Flat timing with
+  R-7's netlists reads setup -30.0 ps at SS on register-port paths into ``u_slice3`` and hold -205.8 ps
+  in shift mode at SS. The worst slack of each level, mode and corner is in *Worst slack under derate*.
+* The top's ECO will be run a third time with a planned delay on ``scan_en``, and the slacks of
+  `Port budgets`_ may then change. The slew repair and hold margin that the ECO stage now has were not in
+  R-11's second attempt.
+* R-11 has 352 pins over the 60 ps data slew limit at SS (151 at TT, 111 at FF) and a port skew of
+  122.7 ps against 62.5 ps in its sign-off run. The project's clock checks (``make clock-checks``, as
+  recorded with the run) found 15 clock-network pins over 40 ps at SS and 209 clock-trunk segments off M6
+  and M7. R-7's slice has 134 trunk segments off M5 and M6.
+* The top's ``VSS`` drop of 2.57% misses its 1.5% share in the row at y = 138.24 um described in
+  `Power`_. The IR drop was found with ideal supplies on the M9 pins, without bumps.
+* The keep-out, pin, grid and scan figures of this guide were read from R-11's final database and netlist
+  by short scripts outside the flow, not by a check of ``make signoff``.
+* ``make handoff`` was run on R-4's slice and a copy of R-3's top, not on R-7 and R-11. The SDC check
   compares the worst slack of each port, so a change that moves only a port's other paths would not show.
