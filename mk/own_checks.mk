@@ -113,8 +113,10 @@ flat-timing-placed: $(OWN_PLACED)/slice.v $(OWN_PLACED)/top.v
 # make check-targets
 # Slice utilization and SLVT share on the routed slice (OWN_SLICE_FINAL), SLVT share and the channels between
 # slices on the routed top (OWN_TOP_FINAL), and the IR-drop split from both levels' sign-off reports
-# (OWN_SLICE_SIGNOFF/report.json, OWN_TOP_SIGNOFF/report.json). Each target also runs alone.
-OWN_TARGETS = check-utilization check-slvt-slice check-slvt-top check-channels check-ir-split
+# (OWN_SLICE_SIGNOFF/report.json, OWN_TOP_SIGNOFF/report.json), and the supply rails' feed at both levels.
+# Each target also runs alone.
+OWN_TARGETS = check-utilization check-slvt-slice check-slvt-top check-channels check-ir-split \
+    check-rails-slice check-rails-top
 
 .PHONY: check-targets $(OWN_TARGETS)
 check-targets:
@@ -139,3 +141,15 @@ check-channels:
 
 check-ir-split:
 	$(OWN_PYTHON) scripts/check_targets.py ir-split $(OWN_SLICE_SIGNOFF)/report.json $(OWN_TOP_SIGNOFF)/report.json
+
+# Every followpin rail must reach a strap within twice the level's M5 strap pitch (2.7 um in the slice,
+# 10.8 um at the top), since a rail is joined at each strap it crosses and one crossing missed doubles the span
+check-rails-slice:
+	@mkdir -p $(OWN_BUILD)
+	RAILS_ODB=$(OWN_SLICE_FINAL) RAILS_LIMIT=5.4 RAILS_REPORT=$(OWN_BUILD)/rails_amm_slice.txt \
+	    openroad -threads 1 -no_init -no_splash -exit flow/common/check_rails.tcl
+
+check-rails-top:
+	@mkdir -p $(OWN_BUILD)
+	RAILS_ODB=$(OWN_TOP_FINAL) RAILS_LIMIT=21.6 RAILS_REPORT=$(OWN_BUILD)/rails_amm_top.txt \
+	    openroad -threads 1 -no_init -no_splash -exit flow/common/check_rails.tcl

@@ -35,7 +35,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/amm_slice_fast.lib
 export LAYER_PARASITICS_FILE = $(AMM_FLOW_DIR)/setup.tcl
 
 # Constraints in the flow. One session holds both corners, so the long-life script takes the larger derate of
-# each kind, and the scan enable stays free so that shift paths are placed and repaired too.
+# each kind. The functional constraints hold scan_en at 0 in the flow too, so its shift paths get their hold
+# delay in the ECO stage (flow/amm_top/eco_scan_enable.tcl).
 export SIGNOFF_MODE = flow
 export SIGNOFF_ROLE = flow
 
