@@ -361,3 +361,57 @@ The deck's run (``signoff run signoff/amm_top.toml --only drc -j 8 --out build/s
 
 So the grid's thinned via stacks hold in a routed top (R-3: 421 M6.W.2 and 27,620 V6.S.1-2-3 markers), and
 the ``amm_top:drc`` row is removed. The windows are a draw; the other 1,664 were not run.
+
+ECO stage, third attempt
+------------------------
+
+Commits 46ac5b4 and d4ac0ca: the three fixes of the second attempt, a planned hold delay on ``scan_en``
+(``flow/amm_top/eco_scan_enable.tcl``), and the 30 um wire-length limit given only to the nets into output
+ports. The delay is a chain of ``BUFx2_ASAP7_75t_R`` between the port and its tree, grown one buffer at a
+time until the worst hold from ``scan_en``, timed with its case analysis lifted in the flow's constraints,
+clears 50 ps at both corners. On the routed database ahead of the ECO this session read those paths at
+-149.5 ps (slow) and -105.2 ps (fast), against -184.1 ps at SS and -113.3 ps at FF in sign-off after the
+second attempt, so the margin covers the 35 ps between the two readings at the slow corner. A first start
+gave the limit to every repaired net and was stopped at its setup repair: with it, the slew repair
+inserted 831 buffers in 399 nets and setup read -166.7 ps when its repair began. Stopped and started
+again with the limit on the 156 output-port nets alone (``make amm_top-eco``, 13 threads), from the
+stage's log:
+
+==========================================  ======================  ======================
+Figure (stage log)                          second attempt          third attempt
+==========================================  ======================  ======================
+Nets given to the slew repair               405                     156 into output ports
+                                                                    (30 um limit, 152 long
+                                                                    wires), then 249
+Buffers inserted by the slew repair         396 in 371 nets         265 in 156, 461 in 243
+Scan-enable chain                           none                    14 buffers: slow -149.5
+                                                                    to +160.4 ps, fast -105.2
+                                                                    to +52.2 ps
+Hold repair (margin)                        -6.1 to +0.072 ps (0),  to +10.003 ps (10 ps),
+                                            31 buffers              982 endpoints, 134 buffers
+Setup when its repair began, end            -103.4, -39.4 ps        -103.4, -39.4 ps
+Cells added, resized                        448, 257                1,711, 284
+Nets routed again (and ruled nets)          1,210 (1,288)           3,556 (1,288)
+==========================================  ======================  ======================
+
+The route took 2 h 43 min at 13 threads, the stage 10,892 s, peak 33.6 GB:
+
+==========  ==========  ===========  =======================
+Iteration   Violations  Time         second attempt
+==========  ==========  ===========  =======================
+0           7,666       57 min 39 s  4,973, 52 min 56 s
+1           475         71 min 31 s  379, 76 min 19 s
+2           265         20 min 52 s  211, 18 min 11 s
+3           15          12 min 51 s  31, 11 min 54 s
+4           0           0 min 47 s   0, 5 min 37 s
+==========  ==========  ===========  =======================
+
+950,554 um of wire and 661,700 vias. The stage's extraction of the repaired database, in the flow's mode::
+
+    eco: after, slow corner: 66 slew pins over the limit, worst setup -48.3 ps, worst hold 15.1 ps
+    eco: after, fast corner: 23 slew pins over the limit, worst setup 229.4 ps, worst hold -11.7 ps
+    eco: slew pins over the limit went from 1099 to 89, summed over the corners
+
+Against the second attempt: slew pins 463 to 89 over both corners, setup -40.4 to -48.3 ps, and the fast
+corner's hold -9.3 to -11.7 ps although the hold repair ended 10 ps inside the limit on its estimate. The
+final stage followed (``make amm_top-final``, 1,011 s).

@@ -1,23 +1,17 @@
-# Planned hold delay on the scan enable, sourced by the ECO stage (flow/common/eco.tcl) at the top
-#
+# Scan-enable hold delay
+
 # The flow's constraints hold scan_en at 0, so no flow stage repairs its hold. Sign-off's shift mode leaves it
-# free, and on R-11's routed top it missed hold by 184.1 ps at SS, 117.0 ps at TT and 113.3 ps at FF, on 28,
-# 21 and 31 endpoints, every one from scan_en: the scan-mux selects of u_request_xbar.gen_slice[0].spine_data
-# and the two stages of u_core_reset_sync. Their clock arrives up to 222 ps after the port register that
-# scan_en's minimum input delay of 0 counts from (the tree's spine gates and the clock-gate skew buffers),
-# and scan_en reaches them through two buffers from its port. At the shift period (10 ns) the worst setup
-# from scan_en had 2,129 ps of slack, so a chain of buffers between the port and its tree gives every load the
-# delay that the latest of them needs.
+# free, and on R-11's routed top it missed hold by 184.1 ps at SS, 117.0 ps at TT and 113.3 ps at FF, every
+# miss from scan_en, at the scan-mux selects of u_request_xbar.gen_slice[0].spine_data and the two stages of
+# u_core_reset_sync. Their clock arrives up to 222 ps after the port register that scan_en's minimum input
+# delay of 0 counts from. At the shift period the worst setup from scan_en had 2,129 ps of slack, so a chain
+# of buffers between the port and its tree gives every load the delay that the latest of them needs.
 #
-# The chain grows one buffer at a time, each inserted between the port and the one before, until the worst
-# hold from scan_en clears ECO_SCAN_ENABLE_MARGIN (ps) at every loaded corner. It is timed with the case
-# analysis on scan_en lifted in the loaded constraints, whose minimum input delay on scan_en is the shift
-# mode's (0 from the core clock's mean arrival). On R-11's routed database ahead of its ECO, this session read
-# the worst of them at -149.5 ps at the slow corner and -105.2 ps at the fast one, where sign-off read
-# -184.1 ps at SS and -113.3 ps at FF after the ECO, which left the clock tree as it was: the margin of 50 ps
-# covers the 35 ps between the two readings at the slow corner and the hold margin of 10 ps beyond them. The chain's cells and nets are marked do-not-touch, so that
-# the later repairs neither resize nor remove them. A corner that still misses after ECO_SCAN_ENABLE_MAX
-# buffers, or no timed path from scan_en, stops the stage.
+# The chain grows one buffer at a time until the worst hold from scan_en, timed with its case analysis
+# lifted in the loaded constraints (the shift mode's minimum input delay), clears ECO_SCAN_ENABLE_MARGIN ps
+# at every loaded corner. On R-11's routed database ahead of its ECO this read -149.5 ps at the slow corner
+# and -105.2 ps at the fast one, where sign-off read -184.1 ps at SS and -113.3 ps at FF on the same clock
+# tree, so the default margin of 50 ps covers the 35 ps between the two and a hold margin of 10 ps.
 
 proc scan_enable_worst_hold {corner} {
     set paths [find_timing_paths -from [get_ports scan_en] -path_delay min -scenes $corner \
@@ -92,9 +86,10 @@ proc scan_enable_delay {} {
         incr added
     }
 
+    # Hold the chain's nets, not its cells: global_connect passes over a cell marked do-not-touch, which on
+    # R-11's third ECO attempt left the 14 buffers' supply pins on no net (sign-off's grid check)
     foreach inst [$block getInsts] {
         if {[string match scan_en_hold_* [$inst getName]]} {
-            $inst setDoNotTouch 1
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {

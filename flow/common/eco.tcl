@@ -422,10 +422,28 @@ if {$rerouted > 0} {
     }
 }
 
+# The supply pins of every cell that are on no net. global_connect passes over a cell marked do-not-touch
+# with only a warning (ODB-0383), which left 28 pins of R-11's scan-enable chain on no net.
+proc loose_supply_pins {} {
+    set pins {}
+    foreach inst [$::block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend pins [$iterm getName]
+            }
+        }
+    }
+    return $pins
+}
+
 # Fill the rows again and connect the new cells' supplies
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+set loose [loose_supply_pins]
+if {[llength $loose] > 0} {
+    error "eco: [llength $loose] supply pins on no net after global_connect: [lrange $loose 0 4]"
+}
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
