@@ -415,3 +415,75 @@ Iteration   Violations  Time         second attempt
 Against the second attempt: slew pins 463 to 89 over both corners, setup -40.4 to -48.3 ps, and the fast
 corner's hold -9.3 to -11.7 ps although the hold repair ended 10 ps inside the limit on its estimate. The
 final stage followed (``make amm_top-final``, 1,011 s).
+
+Sign-off of the third attempt
+-----------------------------
+
+``signoff run signoff/amm_top.toml --only <every check but drc> -j 5 --out build/signoff/top_r14_rest``
+(bench, coverage, mutants and gatesim included, 3,036 s) and ``--only drc -j 8 --out
+build/signoff/top_r14_drc`` beside it, both on the final stage's database::
+
+    SIGNOFF FAIL amm_top (not signed off): 23 passed; failed: grid, record; open: ir, slack, clocks,
+      electrical; not applicable: frozen, antenna, rebuilt, faults; not run: drc
+    FAIL  grid         6 of 7 items passed
+            fail pins: 28 supply pins are on no net of their kind (global_connect ties cells that were
+                 added late): scan_en_hold_13134479/VDD, scan_en_hold_13134479/VSS, ...
+    OPEN  slack        26 of 30 items passed
+            fail setup/func/SS: -0.013556 ns, u_request_xbar.gen_slice[2].credits[0] to
+                 u_request_xbar.gen_slice[1].spine_data[125]; 18 of 19568 endpoints miss
+            fail output_setup/func/SS: -0.019731 ns, u_slice5/scan_out[0] to scan_out[20]; 1 of 592
+            fail hold/func/FF: -0.003979 ns, gen_ingress[0].u_ingress_port.gen_entry[2].stored[60] to
+                 u_request_xbar.gen_slice[0].spine_data[60]; 2 of 19516 endpoints miss
+            fail hold/shift/FF: the same two endpoints
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 66 pins over; worst u_dispatch_xbar.gen_landing[4].gen_entry[2].stored[12]/D
+                 0.1522 ns (TT 24 pins, FF 23 pins; the same in the shift mode)
+    OPEN  clocks       13 of 16 items passed
+            fail port_skew/func/SS/core_clk: 0.12193 ns (at most 0.0625), output_data[23] of dispatch
+                 channel 3 at 0.825, mean 0.703; 512 of 1372 port registers over (TT 0.085991, FF 0.067534)
+    OPEN  ir           0 of 1 items passed
+            error run: the current of scan_en_hold_13134479, ... and 11 more cannot be counted, since
+                 their supply pins are on no supply net
+    ERROR record       runs/signoff.csv has no row for amm_top: run once with --record, and commit it
+    figures: cell_area_um2=10195 wire_length_um=9.5055e+05 power_mw=294.77 setup_slack_ns=-0.019731
+             hold_slack_ns=-0.003979
+
+==========================================  ======================  ======================
+Figure (sign-off)                           second attempt          third attempt
+==========================================  ======================  ======================
+Setup, func SS                              -15.9 ps, 18 ends       -13.6 ps, 18 ends
+Output setup, func SS                       met                     -19.7 ps, ``scan_out[20]``
+Hold, func FF                               -7.7 ps, 81 ends        -4.0 ps, 2 ends
+Hold, shift SS / TT / FF                    -184.1 / -117.0 /       met / met / -4.0 ps
+                                            -113.3 ps               (the func FF pair)
+Data slew pins over, SS / TT / FF           352 / 151 / 111         66 / 24 / 23
+Port skew, SS                               122.7 ps                121.9 ps
+IR drop, VSS / VDD                          2.57% / 1.07%           not measured
+Grid                                        pass                    28 supply pins on no net
+Clock pins over 40 ps, SS (own check)       15, worst 69.7 ps       15, worst 69.8 ps
+Trunk segments off M6-M7 (own check)        209                     197
+==========================================  ======================  ======================
+
+The planned delay cleared every shift-mode hold miss from ``scan_en`` at SS and TT, and the 10 ps hold
+margin the ingress ports' misses. The slew pins fell to a fifth. Twenty of the 66 are the D pins of the
+landing entries' bits 11 and 12, up to 152.2 ps: the constraints hold those nets at 0 by case analysis on
+the slices' pins ``dsp_data[11]`` and ``dsp_data[12]``, and the slew repair lifts only the case analysis
+on ports. Most of the rest lie within 10 ps of the limit. ``scan_out[20]`` misses output setup because the
+30 um limit split its net with repeaters, which the setup repair that followed did not take back.
+
+The grid failure is the ECO's own: the stage marked the chain's 14 buffers do-not-touch to keep the later
+repairs off them, and ``global_connect`` then passed over them (``ODB-0383``, 14 warnings in the stage's
+log), so their supply pins are on no net. The buffers stand on the rows, so their rails touch the pins in
+the layout, but the database and the IR check do not see the connection. Commit faadc59 marks only the
+chain's nets and makes the stage stop on any supply pin left on no net, a check seen failing on this
+database (28 pins) and passing once the chain's cells were freed and connected in a scratch session.
+
+The ``record`` check needs a row in ``runs/signoff.csv``, which comes with a run made with ``--record``.
+
+The earlier reading of the VSS drop (above, "no M5-M6 or M6-M7 via" in the box over ``u_slice0``) missed
+its cause. The first VSS rail above the lower slices (y = 138.24 um) and the last below the upper slices
+(y = 254.88 um) have no via to the M5 straps for 86.4 um, over the x range of the slices' M5 pins, where
+pdngen starts the straps at the second rail: ``make check-rails-top`` (``flow/common/check_rails.tcl``)
+fails R-11 on those two rails and passes a scratch floorplan of the same netlist with the rows 1.3 um
+clear of the slices (``MACRO_ROWS_HALO_Y = 1.3``), in which every rail of both nets reaches a strap within
+10.8 um. The change moves the floorplan, so it waits for a whole top run.

@@ -8,11 +8,11 @@ blocked requests in linked per-window queues that completions release. Dispatche
 8-to-4 crossbar to four dispatch channels. The block is built in ASAP7 at 800 MHz for the long-life grade,
 as two levels: `amm_slice`, hardened once and placed eight times, and `amm_top`.
 
-![Routed top, R-11](runs/images/amm_top_final_r11.png)
+![Routed top, R-11](runs/images/amm_top_final_r11c.png)
 
-The routed top of run R-11 after its ECO and final stages, its wires by layer without the supply nets and
-fill, with the eight slices (abstracts) in two rows around the spine and the register port's column to the
-south.
+The routed top of run R-11 after its third ECO attempt and its final stage, its wires by layer without the
+supply nets and fill, with the eight slices (abstracts) in two rows around the spine and the register
+port's column to the south.
 
 The design is **not signed off**. What is closed and what is open is listed under *Status* below, and
 every miss stands in [signoff/pending](signoff/pending) with its figure. The figures below come from
@@ -23,9 +23,10 @@ the runs named in each row, at the commits that the run records give.
 Each figure names the run that produced it, and each run's record in [runs/](runs/runs.rst) gives its
 commit. Slacks rest on typical-only memory views derated 10%, so they are estimates. The slice of record
 is R-7. The last routed top is R-11, on R-7's views and the locked outline, from R-9's placement with the
-clock-gate skew pass: routed with no router violation, through its ECO and final stages at commit ea73a63,
-and through `signoff run --only` in two runs, drc alone and every other check but bench, coverage,
-mutants, faults and record, so it has no sign-off verdict. R-3, built on the first routed slice's views before the
+clock-gate skew pass, routed with no router violation. Its third ECO attempt (commit d4ac0ca) and final
+stage are the top's current database, taken through `signoff run --only` in two runs, drc alone and every
+other check, so it has no sign-off verdict; where that run could not measure a figure (the IR drop), the
+second ECO attempt's (commit ea73a63) is given. R-3, built on the first routed slice's views before the
 closure fixes, is the last top with a whole sign-off run. R-10, a slice run with the current flow, went
 through its ECO and final stages with no router violation and passed every check of a `signoff run` on a
 scratch copy of the slice's configuration but `record`.
@@ -38,16 +39,16 @@ scratch copy of the slice's configuration but `record`.
 | slice cells | about 22,000 | 21,334 synthesized, 31,216 placed and routed (2,954 hold buffers, 4,482 placement buffers, 2,725 slew, capacitance, long-wire and setup repair cells, 948 clock tree cells, 178 port buffers, 149 tie cells) | R-7 (`scripts/count_cells.py`) |
 | top's own cells | about 18,000 | 29,447 synthesized: dispatch crossbar 14,257 (its 32 landing entries of 128 bits are 4,096 flops), request crossbar 7,034, ingress ports 4,784, completion crossbar and ports 1,956, register port 855 | R-3 (`scripts/count_cells.py`) |
 | slice setup / hold slack, all corners and modes | >= 0 | +105.2 ps (SS, func) / +7.5 ps (FF), met | R-7 sign-off run |
-| top setup / hold slack | >= 0 | setup -15.9 ps (SS, func, 18 endpoints); hold -7.7 ps (FF, func, 81 endpoints, input ports) and -184.1 ps (SS, shift, 28 endpoints, scan_en to spine registers' scan enables); missed (R-3: -122.9 ps / -59.9 ps) | R-11 after ECO, `signoff run --only` |
+| top setup / hold slack | >= 0 | setup -13.6 ps (SS, func, 18 endpoints) and -19.7 ps at the output `scan_out[20]` (SS, func, 1 endpoint); hold -4.0 ps (FF, func and shift, 2 endpoints inside the request crossbar); the shift mode's hold from `scan_en` met (second attempt: -184.1 ps); missed (R-3: -122.9 ps / -59.9 ps) | R-11 third ECO attempt, `signoff run --only` |
 | slice utilization | 53% (routed) | 51.93%, met | R-7 (`check_targets.py`) |
 | die area | slice <= 13,618 um2, top <= 201,246 um2 | slice 13,617.7 um2 (100.872 x 135 um), met; top 511.92 x 393.12 um (201,246 um2 in the sign-off run's figures), routed | R-7, R-11 |
 | channels between slices | <= 12 um | 11.88 um, routed top | R-3 |
 | SLVT share | <= 35% of cells | slice 6.06%, top 8.72%, both routed | R-7, R-3 |
-| data slew | <= 60 ps | slice: no pin over, met; top: 352 pins over at SS, 151 at TT, 111 at FF, worst 342.2 ps, missed (R-3: 2,740 at SS) | R-7, R-11 after ECO |
-| clock slew at every clock-tree pin | <= 40 ps at SS, TT and FF in both modes | slice: no pin over, worst 34.7 ps, met; top: 15 pins over at SS and 7 at TT and FF, worst 69.7 ps at two spine tree buffers, missed (R-3: 2,192 over, worst 257.1 ps) | R-7, R-11 after ECO (`check_clock_slew.tcl`) |
-| port skew at port registers | <= 62.5 ps | top: 122.7 ps at SS, 512 of 1,372 port registers over, missed (R-3: 97.7 ps) | R-11 after ECO, `signoff run --only` |
-| clock trunks on M5-M6 (slice), M6-M7 (top) | no exceptions | slice: 134 segments off M5-M6 (R-7), 55 in R-10's final slice; top: 209 off M6-M7 (R-3: 311); missed | R-7, R-10, R-11 after ECO |
-| static IR drop | 0.5% slice + 1.5% top | slice 0.32%; top VDD 1.07%, VSS 2.57% in one row of the channel between the left slices, missed (R-3: 1.23%) | R-7, R-11 after ECO, `signoff run --only` |
+| data slew | <= 60 ps | slice: no pin over, met; top: 66 pins over at SS, 24 at TT, 23 at FF, worst 152.2 ps at two dispatch landing-entry inputs, missed (second attempt: 352 at SS; R-3: 2,740) | R-7, R-11 third ECO attempt |
+| clock slew at every clock-tree pin | <= 40 ps at SS, TT and FF in both modes | slice: no pin over, worst 34.7 ps, met; top: 15 pins over at SS and 7 at TT and FF, worst 69.8 ps at two spine tree buffers, missed (R-3: 2,192 over, worst 257.1 ps) | R-7, R-11 third ECO attempt (`check_clock_slew.tcl`) |
+| port skew at port registers | <= 62.5 ps | top: 121.9 ps at SS, 512 of 1,372 port registers over, all under the four dispatch load gates that the clock-gate skew pass delays, missed (R-3: 97.7 ps) | R-11 third ECO attempt, `signoff run --only` |
+| clock trunks on M5-M6 (slice), M6-M7 (top) | no exceptions | slice: 134 segments off M5-M6 (R-7), 55 in R-10's final slice; top: 197 off M6-M7 (second attempt 209, R-3: 311); missed | R-7, R-10, R-11 third ECO attempt |
+| static IR drop | 0.5% slice + 1.5% top | slice 0.32%; top VDD 1.07%, VSS 2.57% on two rails that pdngen left without vias for 86.4 um (`make check-rails-top`), missed (R-3: 1.23%); not measured on the third ECO attempt, whose scan-enable chain has 28 supply pins on no net | R-7, R-11 second ECO attempt, `signoff run --only` |
 | scan shift through every chain | pass | slice: 4 chains pass; top: 37 chains pass | R-7, R-3 |
 | four-state simulation, no control output unknown after reset | pass | pass | CI |
 | all modes and corners closed at both levels, hand-off views | exit criteria | slice: SIGNOFF PASS, every mode and corner closed, its trunk layers missed; top: of the checks run, 19 passed, routing passed every rule (its one failed item was a stale pending row, now removed), slack, clocks, electrical and ir miss, and drc passed (416 of 2,080 windows); `make handoff` built on R-4 and R-3 copies only | R-7, R-11 after ECO |
@@ -123,39 +124,45 @@ the original constraints. [doc/integration.rst](doc/integration.rst) says how to
 
 ## Status
 
-Closed in R-11's routed top: the sign-off deck found no judged marker in 416 of its 2,080 windows (`signoff run --only drc`, 4,758 s at eight workers; R-3: 28,041 markers in the grid's via stacks), and the routing check passed every rule (R-3: four markers at the south pins). Closed: the specification, interface, review and integration documents; the protocol models; the RTL of
+Closed: the specification, interface, review and integration documents; the protocol models; the RTL of
 both levels with its testbench, coverage and mutants above their bars at both levels; the slice routed to
-GDS on its 53% outline with SIGNOFF PASS (R-7), setup, hold, data slew and clock slew met at every corner and mode,
-51.93% utilization, 6.06% SLVT and its four scan chains flushed; the top's scan chains, all 37 flushed in
-R-3; channels (11.88 um) and the top's SLVT share (8.72%) in R-3; the hand-off scripts (`make handoff`),
-run on R-4's slice and a copy of R-3's top; CI at 14 min 18 s on six threads (commit 62e05c5, clean clone, beside one flow run of eight threads), at 26 min 4 s on four threads beside three flow runs (commit ec76232), at 26 min 46 s on four threads beside two routes (commit 345778d), and at 13 min 56 s on eight threads beside a slice sign-off run (commit 4d51595).
+GDS on its 53% outline with SIGNOFF PASS (R-7), setup, hold, data slew and clock slew met at every corner
+and mode, 51.93% utilization, 6.06% SLVT and its four scan chains flushed; the top's scan chains, all 37
+flushed in R-3; channels (11.88 um) and the top's SLVT share (8.72%) in R-3; in R-11's routed top, the
+sign-off deck (no judged marker in 416 of 2,080 windows in the second ECO attempt; R-3: 28,041 markers in
+the grid's via stacks) and the routing check (every rule, in both attempts); the hand-off views of the
+slice of record (`make handoff`, R-7). CI passed 14 of 14 at 13 min 56 s on eight threads (commit
+4d51595) and at 44 min 51 s on two threads beside the top's ECO route (commit a25663f).
+
+R-11's third ECO attempt (commits 46ac5b4 and d4ac0ca, record in [runs/r11_top.rst](runs/r11_top.rst))
+gave the scan enable a planned hold delay and repaired the nets that the second attempt had left: the
+shift mode's hold from `scan_en` now passes (second attempt -184.1 ps), the ingress ports' hold passes,
+and the data-slew pins at SS fell from 352 to 66. Its sign-off run (`signoff run --only`, every check but
+drc) passed 23 checks.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
 * the slice's clock trunk layers, 134 segments off M5-M6 (R-7). R-10, a slice run with the trunk spacing
-  rule and guide copies, went through its ECO and final stages with no router violation (the ECO routes
-  every net with a non-default rule again, since the router cannot read back where it narrowed such a net
-  at its pins) and has 55 segments, the longest 3.5 um of M2. Its `signoff run` (a scratch copy of the slice's
-  configuration pointed at its folder) passed 28 checks with setup +107.6 ps and hold +6.0 ps, and stopped
-  only at `record`, which has no row for that copy's name. The top is built on R-7's views, so R-7 stays
-  the slice of record;
-* the routed top's figures (R-11 after its ECO stage, `signoff run --only`, see the table): setup -15.9 ps
-  on 18 endpoints, hold -7.7 ps at FF on input ports and -184.1 ps in the shift mode from `scan_en` to the
-  spine registers (no flow stage times `scan_en`, which the flow's constraints hold; a hold repair with it
-  free in those constraints stalled at -142.7 ps), 352 data-slew pins over 60 ps at SS, 15 clock pins over
-  40 ps, port skew 122.7 ps, 209 trunk segments off M6-M7, and 2.57% drop on VSS in one row;
-* the ECO stage's slew repair: R-11's left the worst nets as they were, since `repair_design` passes over
-  nets held constant (the scan enable) and inserts nothing on a net into an output port. The stage now
-  lifts that hold for its slew repair, splits the repaired wires at 30 um and repairs hold to 10 ps inside
-  the limit (commits 77159ed, 03c942c, 7ff1c8b); none of this has run in a whole ECO stage yet;
-* the top's flat timing with R-7's slices beneath R-11 (`make flat-timing-all`): setup -30.0 ps at SS on
-  register-port paths into `u_slice3`, hold -20.9 ps (func, SS), -20.1 ps (func, FF) and -205.8 ps (shift,
-  SS, from `scan_en`); and the IR split, which misses with the top's 2.57% on VSS;
+  rule and guide copies, has 55 and passed 28 checks of a `signoff run` on a scratch copy of the slice's
+  configuration, stopping only at `record`. The top is built on R-7's views, so R-7 stays the slice of
+  record;
+* the routed top (R-11, third ECO attempt): setup -13.6 ps on 18 endpoints and -19.7 ps at `scan_out[20]`,
+  hold -4.0 ps at FF on two endpoints, 66 data-slew pins over 60 ps at SS (20 of them on nets that the
+  constraints hold by case analysis on slice pins, which the ECO's slew repair does not lift), 15 clock
+  pins over 40 ps, port skew 121.9 ps (the clock-gate skew pass's delay on the four dispatch load gates),
+  197 trunk segments off M6-M7, and 28 supply pins of the scan-enable chain on no net, so that sign-off's
+  grid check fails and its IR check cannot run. The ECO stage is fixed for the last (commit faadc59), not
+  yet run;
+* the top's VSS drop, 2.57% in R-11's second ECO attempt, on the two rails next to the slices that pdngen
+  leaves without vias for 86.4 um (`make check-rails-top` fails R-11). A scratch floorplan with the rows
+  1.3 um clear of the slices joins every rail within 10.8 um, and needs a whole top run;
+* the top's flat timing with R-7's slices beneath R-11 (`make flat-timing-all`) and the IR split, which
+  misses with the top's VSS drop.
 
-Run time: R-11's detailed route took 2 h 59 min at 13 threads (10,995 s for the stage), its ECO stage
-2 h 59 min (the route of 1,210 changed and 1,288 ruled nets: 4,973 violations after the first iteration,
-none after the fifth), its final stage 1,014 s, and its sign-off run without drc about 39 min at five
-workers. A whole top run with its ECO and sign-off still does not fit a working session.
+Run time: R-11's detailed route took 2 h 59 min at 13 threads, its third ECO attempt 10,892 s (the route
+of 3,556 changed and 1,288 ruled nets: 7,666 violations after the first iteration, none after the fifth),
+its final stage 1,011 s, and its sign-off run without drc 3,036 s at five workers. A whole top run with its
+ECO and sign-off still does not fit a working session.
 
 Release 1.0 has not been made. It waits for a `make signoff` run from a clean checkout that builds both
 levels of record, and the README will then name its commit and the block's state.
