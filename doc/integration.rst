@@ -9,14 +9,14 @@ This guide gives what you need to place, connect, time and test the block. The p
 specified in *Brenner-AMM ports and registers*.
 
 The block is not signed off. The top of record is run R-11, routed on the routed views of the slice of
-record (run R-7) and taken through the second attempt of its ECO stage and its final stage. The slice,
+record (run R-7) and taken through the third attempt of its ECO stage and its final stage. The slice,
 R-7, passed its own ``signoff run`` with SIGNOFF PASS. The top went through ``signoff run --only`` with
-every check but drc, bench, coverage, mutants, faults and record (``build/signoff/top_r13_rest``), and
-through drc in a run of its own (``build/signoff/top_r13_drc``), so it has no sign-off verdict. Each figure
-below names its run and what was read to get it. Figures of the layout were read by short Python
-scripts from R-11's final DEF as sign-off read it (``layout/final.def`` of its sign-off run), and the
-others from the sign-off reports, or from a replay of the sign-off timing in OpenROAD, as each section
-says.
+every check but drc (``build/signoff/top_r14_rest``) and through drc in a run of its own, so it has no
+sign-off verdict. Figures that the ECO stage does not move (outline, pins, clock tree, grid, keep-out and
+chains) were read from the second ECO attempt's final database, by short Python and OpenROAD scripts on
+its final DEF and database as sign-off read them, or from that attempt's sign-off reports
+(``build/signoff/top_r13_rest``), and the timing and slew figures come from the third attempt's sign-off
+reports. Each section says which.
 
 Outline and layers
 ==================
@@ -190,141 +190,124 @@ The budgets below are the block's constraints (``constraints/amm_top.func.sdc`` 
 names, which are placed beside the pins except for the dispatch readies, which reach the landing buffers
 of the dispatch crossbar.
 
-The slacks are those of R-11's second ECO attempt. Each is the worst path from or to any port of its
-group, setup at SS and hold at the worst of SS, TT and FF, with the corner in brackets. They were read by
-running the timing session of R-11's sign-off again at each corner and mode, on the same database,
-parasitics and constraints, with a query of the worst path of each port group in place of its reports.
-Every miss below agrees with the per-endpoint slack tables of the sign-off timing (``sta.tsv`` of each
-corner and mode). The top's ECO will be run a third time, with a planned delay on ``scan_en``, and this
-table may then change.
+R-11's column gives each group's state in its third ECO attempt, read from the per-endpoint slack tables
+of that attempt's sign-off run (``sta.tsv`` of each mode and corner), which list every endpoint with the
+startpoint of its worst path. A group is met where no endpoint with negative slack has its worst path
+starting or ending at a port of the group. A port path that is not the worst path to its endpoint does
+not appear there, so "met" rests on that reading.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 10 8 8 30 10 10
+   :widths: 24 10 8 8 30 20
 
    * - Ports
      - Clock
      - Input
      - Output
      - Registered at
-     - R-11 setup (ps)
-     - R-11 hold (ps)
+     - R-11, third ECO attempt
    * - ``ingressP_valid``, ``ingressP_data``
      - core_clk
      - 500 ps
      -
      - port register and port clock gate of ``gen_ingress[P].u_ingress_port``
-     - +47.9
-     - -7.7 (FF)
+     - hold -1.1 ps at FF on ``ingress1_data[61]``, in both modes
    * - ``ingressP_ready``
      - core_clk
      -
      - 625 ps
      - ``in_ready`` of the same port
-     - +310.2
-     - +97.9 (FF)
+     - met
    * - ``dispatchP_valid``, ``dispatchP_data``
      - core_clk
      -
      - 625 ps
      - ``output_data`` and ``valid_q`` of ``u_dispatch_xbar``
-     - +27.6
-     - +103.0 (FF)
+     - met
    * - ``dispatchP_ready``
      - core_clk
      - 500 ps
      -
      - ``valid_q``, landing-buffer state and load gates of ``u_dispatch_xbar``
-     - +6.9
-     - +0.7 (SS)
+     - setup -1.5 ps at SS from ``dispatch0_ready`` to the enable of channel 0's load gate
    * - ``completionC_valid``, ``completionC_data``
      - core_clk
      - 560 ps
      -
      - entry registers and clock gates of ``u_completion_portC``
-     - +35.8
-     - +71.3 (FF)
+     - met
    * - ``completionC_ready``
      - core_clk
      -
      - 625 ps
      - ``in_ready`` of the same port
-     - +174.9
-     - +164.2 (FF)
+     - met
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - reg_clk
      - 4 ns
      -
      - crossing registers and request register of ``u_reg_port``
-     - +5,707.7
-     - +2.9 (FF)
+     - met
    * - ``reg_ack``, ``reg_rdata``
      - reg_clk
      -
      - 4 ns
      - ``reg_ack`` and ``reg_rdata`` registers of ``u_reg_port``
-     - +5,241.8
-     - +104.5 (FF)
+     - met
    * - ``core_rst_n``
      - core_clk
      - 500 ps
      -
      - first stage of its synchronizer
-     - +313.4
-     - +3.3 (FF)
+     - met
    * - ``reg_rst_n``
      - reg_clk
      - 4 ns
      -
      - first stage of its synchronizer
-     - +5,777.8
-     - +13.3 (FF)
+     - met
    * - ``scan_in``, ``scan_out``
      - the chain's clock
      - 500 ps
      - 625 ps
      - first and last flop of each chain
-     - +15.2
-     - +16.2 (FF)
+     - setup -19.7 ps at SS on ``scan_out[20]``, from ``u_slice5/scan_out[0]``
    * - ``scan_en`` in shift mode
      - both
      - 3 ns
      -
      - scan enables of every flop and test enables of every clock gate
-     - +2,129.2
-     - -184.1 (SS)
+     - met (second attempt: hold -184.1 ps at SS)
    * - Every other port in shift mode
      - both
      - 3 ns
      - 3 ns
      -
-     - +3,601.7
-     - -7.7 (FF)
+     - met
 
 The register port's crossing into the core is bounded to one core cycle, and ``reg_rdata`` to one
 ``reg_clk`` period, by ``set_max_delay``. Both are written with their reasons in the functional SDC.
 
-R-11 meets every setup budget and misses two hold budgets.
+In its third ECO attempt R-11 misses three budgets, each by a few picoseconds except ``scan_out[20]``.
 
-* The data inputs of ingress ports 1 to 3 miss hold at FF on 80 bits, by at most 7.7 ps
-  (``ingress1_data[37]``, then 6.9 ps at ``ingress2_data[58]`` and 4.2 ps at ``ingress3_data[31]``), at
-  their port registers. The same paths miss in shift mode, since the minimum input delay is 0 in both
-  modes. Port 0 meets.
-* In shift mode ``scan_en`` misses hold by 184.1 ps at SS on 28 endpoints, 117.0 ps at TT on 21 and
-  113.3 ps at FF on 31, at the scan enables of the request crossbar's spine registers
-  (``u_request_xbar.gen_slice[0].spine_data[37]`` is the worst). No flow stage has repaired these paths
-  yet, and the third ECO attempt adds a delay on ``scan_en`` for them.
+* ``scan_out[20]`` misses output setup by 19.7 ps at SS. Its net from ``u_slice5/scan_out[0]`` was split
+  by repeaters for its slew in the ECO stage.
+* ``dispatch0_ready`` misses setup by 1.5 ps at SS at the enable of dispatch channel 0's load gate, which
+  the clock-gate skew pass already delays (see Clocks).
+* ``ingress1_data[61]`` misses hold by 1.1 ps at FF at its port register, in both modes, since the minimum
+  input delay is 0 in both. In the second ECO attempt 80 ingress data bits missed, by up to 7.7 ps.
 
-``dispatch1_ready`` meets hold at SS by only 0.7 ps at ``valid_q`` of its channel. The worst setup of
-R-11 (-15.9 ps at SS on 18 endpoints) lies inside the request crossbar's spine and on no port path.
-Flat timing of R-11 with R-7's slice netlists and parasitics (``make flat-timing-all``) reads these
-port paths lower than sign-off does, with hold at -20.9 ps from ``dispatch1_ready`` at SS and -20.1 ps
-from ``ingress1_data[37]`` at FF. Why the two timings differ there has not been traced.
+The shift mode's hold from ``scan_en`` passes since the third ECO attempt, which put 14 buffers between
+the port and its tree. The worst setup of R-11 (-13.6 ps at SS on 18 endpoints) lies inside the request
+crossbar's spine and on no port path. Flat timing of R-11's second ECO attempt with R-7's slice netlists
+and parasitics (``make flat-timing-all``) read these port paths lower than sign-off did, with hold at
+-20.9 ps from ``dispatch1_ready`` at SS and -20.1 ps from ``ingress1_data[37]`` at FF. Why the two timings
+differ there has not been traced.
 
-Some outputs of R-11 switch slower than the block's own 60 ps data slew limit into the 10 fF load of its
-constraints. The sign-off slew table at SS lists 143 output pins over it: 101 bits of the dispatch data,
-24 of ``reg_rdata``, 12 ``scan_out`` pins, ``reg_ack`` and five readies. The worst is ``reg_rdata[3]`` at
-323.0 ps at SS and 312.9 ps at FF. Allow for these transitions at your receivers until a later run
+Eleven outputs of R-11 switch slower than the block's own 60 ps data slew limit into the 10 fF load of its
+constraints at SS, and none at FF: ten dispatch data bits and ``scan_out[23]``, the worst
+``dispatch2_data[99]`` at 67.5 ps (the sign-off slew table of the third ECO attempt; the second attempt
+had 143 such outputs, up to 323.0 ps). Allow for these transitions at your receivers until a later run
 repairs them.
 
 Power
@@ -381,7 +364,10 @@ drop is 0.2 mV on both nets. In R-11's final DEF the top grid's M5 ``VSS`` strap
 91.26 um start at y = 138.757 um, above that rail, and their first M8 ``VSS`` strap is at y = 144.46 um,
 since the M8 strap below it is over the slice. The rail's nearest vias to M5 are on the
 straps at x = 15.66 and 102.06 um, which reach down to y = 138.217 um, so the row is fed only along its
-M1 and M2 rails over the 86.4 um between them. This is open, and the grid has not been changed for it.
+M1 and M2 rails over the 86.4 um between them. The last ``VSS`` rail below the upper slices (y = 254.88
+um) is fed the same way. ``make check-rails-top`` finds both, and a scratch floorplan of the same netlist
+with the rows 1.3 um clear of the slices joined every rail to a strap within 10.8 um. This is open, and
+the top's grid has not been rebuilt for it.
 
 No bump pitch has been analysed for this block, so this guide states none. The drop along the M9 straps
 between your bumps comes on top of the figures above, and it must be analysed with your bump plan before
@@ -414,8 +400,9 @@ The block's own routing obstructions cover M1 to M5 there, and an abstract writt
 ``-bloat_occupied_layers`` obstructs every used layer over the whole outline, the square included. The
 hand-off abstract is therefore cut open over the square on every layer up to M5, implants and cuts
 included (``scripts/lef_keepout.py``, called by ``make handoff``). On a copy of R-3's routed top this left
-M1 to M5 and the implant layers open over the square and M6 to M9 obstructed. No abstract of R-11 has been
-written yet.
+M1 to M5 and the implant layers open over the square and M6 to M9 obstructed. On R-11's hand-off abstract
+(third ECO attempt) ``scripts/lef_keepout.py`` left the square open on the implant and well layers,
+Active, Gate and M1 to M5 with their cuts, each with one obstruction cut.
 
 Scan
 ====
@@ -516,8 +503,13 @@ The Liberty views carry no derate. A timing model of R-4's routed slice written 
 not repeated on R-7. You must therefore apply the derates in your own timing of the block, as sign-off
 does for the slices at the top. The views model only the paths through the ports.
 
-No hand-off set has yet been built from R-7 and R-11. The views' sizes, the arrivals resolved into the
-SDC and the figures that a hand-off run reports will come from that run.
+The hand-off set was built from R-7's routed slice and from R-11's third ECO attempt (``make
+build/handoff/manifest.json`` with both levels' result folders given, two threads), 28 files in all. Every
+one of the twelve SDCs, six a level, held every port's and the design's worst setup and hold slack to
+those of the original constraints within 0.01 ps (largest difference 0.0015 ps, over 2,544 figures a
+top SDC). The manifest gives the commit it was built from, with uncommitted changes to the documents in
+the working tree at the time. R-11's views carry its known misses, and its LVS netlist lacks the supply
+connections of the 14 scan-enable buffers noted under `Estimates and open items`_.
 
 Estimates and open items
 ========================
@@ -527,21 +519,22 @@ The open items stand in ``signoff/pending`` with their figures.
 
 * The memories have only typical views, which every corner derates 10% each way, so every slack is an
   estimate. Their power for the IR drop is the specified figure, not a measured one.
-* R-11 was timed in sign-off with the slices as R-7's Liberty views. Its sign-off run reads setup
-  -15.9 ps at SS on 18 endpoints in the request crossbar's spine, hold -7.7 ps at FF on 81 endpoints (80
-  of them port registers of ingress data) and -184.1 ps in shift mode from ``scan_en``. Flat timing with
-  R-7's netlists reads setup -30.0 ps at SS on register-port paths into ``u_slice3`` and hold -205.8 ps
-  in shift mode at SS. The worst slack of each level, mode and corner is in *Worst slack under derate*.
-* The top's ECO will be run a third time with a planned delay on ``scan_en``, and the slacks of
-  `Port budgets`_ may then change. The slew repair and hold margin that the ECO stage now has were not in
-  R-11's second attempt.
-* R-11 has 352 pins over the 60 ps data slew limit at SS (151 at TT, 111 at FF) and a port skew of
-  122.7 ps against 62.5 ps in its sign-off run. The project's clock checks (``make clock-checks``, as
-  recorded with the run) found 15 clock-network pins over 40 ps at SS and 209 clock-trunk segments off M6
-  and M7. R-7's slice has 134 trunk segments off M5 and M6.
-* The top's ``VSS`` drop of 2.57% misses its 1.5% share in the row at y = 138.24 um described in
-  `Power`_. The IR drop was found with ideal supplies on the M9 pins, without bumps.
+* R-11 was timed in sign-off with the slices as R-7's Liberty views. Its third ECO attempt reads setup
+  -13.6 ps at SS on 18 endpoints in the request crossbar's spine and -19.7 ps at ``scan_out[20]``, and
+  hold -4.0 ps at FF on two endpoints. Flat timing with R-7's netlists, on the second ECO attempt, read
+  setup -30.0 ps at SS on register-port paths into ``u_slice3``. The worst slack of each level, mode and
+  corner is in *Worst slack under derate*.
+* R-11's third ECO attempt has 66 pins over the 60 ps data slew limit at SS (24 at TT, 23 at FF) and a
+  port skew of 121.9 ps against 62.5 ps in its sign-off run. The project's clock checks (``make
+  clock-checks``) found 15 clock-network pins over 40 ps at SS and 197 clock-trunk segments off M6 and
+  M7. R-7's slice has 134 trunk segments off M5 and M6.
+* In the third ECO attempt the 14 buffers of the scan-enable delay have their supply pins on no net in
+  the database, although they stand on the rows, so its sign-off grid check fails and its IR check
+  could not run. The ECO stage is fixed for the next run.
+* The top's ``VSS`` drop of 2.57% (second ECO attempt) misses its 1.5% share on the rails described in
+  `Power`_. ``make check-rails-top`` fails R-11 on them. The IR drop was found with ideal supplies on the
+  M9 pins, without bumps.
 * The keep-out, pin, grid and scan figures of this guide were read from R-11's final database and netlist
   by short scripts outside the flow, not by a check of ``make signoff``.
-* ``make handoff`` was run on R-4's slice and a copy of R-3's top, not on R-7 and R-11. The SDC check
-  compares the worst slack of each port, so a change that moves only a port's other paths would not show.
+* The hand-off SDC check compares the worst slack of each port, so a change that moves only a port's
+  other paths would not show.

@@ -453,7 +453,8 @@ Figure (sign-off)                           second attempt          third attemp
 ==========================================  ======================  ======================
 Setup, func SS                              -15.9 ps, 18 ends       -13.6 ps, 18 ends
 Output setup, func SS                       met                     -19.7 ps, ``scan_out[20]``
-Hold, func FF                               -7.7 ps, 81 ends        -4.0 ps, 2 ends
+Hold, func FF                               -7.7 ps, 81 ends        -4.0 ps, 2 ends (one of
+                                                                    them ingress, -1.1 ps)
 Hold, shift SS / TT / FF                    -184.1 / -117.0 /       met / met / -4.0 ps
                                             -113.3 ps               (the func FF pair)
 Data slew pins over, SS / TT / FF           352 / 151 / 111         66 / 24 / 23
@@ -464,8 +465,10 @@ Clock pins over 40 ps, SS (own check)       15, worst 69.7 ps       15, worst 69
 Trunk segments off M6-M7 (own check)        209                     197
 ==========================================  ======================  ======================
 
-The planned delay cleared every shift-mode hold miss from ``scan_en`` at SS and TT, and the 10 ps hold
-margin the ingress ports' misses. The slew pins fell to a fifth. Twenty of the 66 are the D pins of the
+The planned delay cleared every shift-mode hold miss from ``scan_en``, and the 10 ps hold margin all but
+one of the ingress ports' 80 (``ingress1_data[61]`` misses by 1.1 ps at FF, the second of the two hold
+endpoints; the per-endpoint tables, ``sta.tsv``, also list ``dispatch0_ready`` missing setup by 1.5 ps at
+the enable of dispatch channel 0's load gate). The slew pins fell to a fifth. Twenty of the 66 are the D pins of the
 landing entries' bits 11 and 12, up to 152.2 ps: the constraints hold those nets at 0 by case analysis on
 the slices' pins ``dsp_data[11]`` and ``dsp_data[12]``, and the slew repair lifts only the case analysis
 on ports. Most of the rest lie within 10 ps of the limit. ``scan_out[20]`` misses output setup because the

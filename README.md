@@ -39,7 +39,7 @@ scratch copy of the slice's configuration but `record`.
 | slice cells | about 22,000 | 21,334 synthesized, 31,216 placed and routed (2,954 hold buffers, 4,482 placement buffers, 2,725 slew, capacitance, long-wire and setup repair cells, 948 clock tree cells, 178 port buffers, 149 tie cells) | R-7 (`scripts/count_cells.py`) |
 | top's own cells | about 18,000 | 29,447 synthesized: dispatch crossbar 14,257 (its 32 landing entries of 128 bits are 4,096 flops), request crossbar 7,034, ingress ports 4,784, completion crossbar and ports 1,956, register port 855 | R-3 (`scripts/count_cells.py`) |
 | slice setup / hold slack, all corners and modes | >= 0 | +105.2 ps (SS, func) / +7.5 ps (FF), met | R-7 sign-off run |
-| top setup / hold slack | >= 0 | setup -13.6 ps (SS, func, 18 endpoints) and -19.7 ps at the output `scan_out[20]` (SS, func, 1 endpoint); hold -4.0 ps (FF, func and shift, 2 endpoints inside the request crossbar); the shift mode's hold from `scan_en` met (second attempt: -184.1 ps); missed (R-3: -122.9 ps / -59.9 ps) | R-11 third ECO attempt, `signoff run --only` |
+| top setup / hold slack | >= 0 | setup -13.6 ps (SS, func, 18 endpoints) and -19.7 ps at the output `scan_out[20]` (SS, func, 1 endpoint); hold -4.0 ps (FF, func and shift, 2 endpoints: one inside the request crossbar, and `ingress1_data[61]` at -1.1 ps); the shift mode's hold from `scan_en` met (second attempt: -184.1 ps); missed (R-3: -122.9 ps / -59.9 ps) | R-11 third ECO attempt, `signoff run --only` |
 | slice utilization | 53% (routed) | 51.93%, met | R-7 (`check_targets.py`) |
 | die area | slice <= 13,618 um2, top <= 201,246 um2 | slice 13,617.7 um2 (100.872 x 135 um), met; top 511.92 x 393.12 um (201,246 um2 in the sign-off run's figures), routed | R-7, R-11 |
 | channels between slices | <= 12 um | 11.88 um, routed top | R-3 |
@@ -136,8 +136,8 @@ slice of record (`make handoff`, R-7). CI passed 14 of 14 at 13 min 56 s on eigh
 
 R-11's third ECO attempt (commits 46ac5b4 and d4ac0ca, record in [runs/r11_top.rst](runs/r11_top.rst))
 gave the scan enable a planned hold delay and repaired the nets that the second attempt had left: the
-shift mode's hold from `scan_en` now passes (second attempt -184.1 ps), the ingress ports' hold passes,
-and the data-slew pins at SS fell from 352 to 66. Its sign-off run (`signoff run --only`, every check but
+shift mode's hold from `scan_en` now passes (second attempt -184.1 ps), the ingress ports' hold misses
+on one bit by 1.1 ps (second attempt 80 bits, -7.7 ps), and the data-slew pins at SS fell from 352 to 66. Its sign-off run (`signoff run --only`, every check but
 drc) passed 23 checks.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
