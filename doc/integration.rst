@@ -401,8 +401,9 @@ The block's own routing obstructions cover M1 to M5 there, and an abstract writt
 hand-off abstract is therefore cut open over the square on every layer up to M5, implants and cuts
 included (``scripts/lef_keepout.py``, called by ``make handoff``). On a copy of R-3's routed top this left
 M1 to M5 and the implant layers open over the square and M6 to M9 obstructed. On R-11's hand-off abstract
-(third ECO attempt) ``scripts/lef_keepout.py`` left the square open on the implant and well layers,
-Active, Gate and M1 to M5 with their cuts, each with one obstruction cut.
+(third ECO attempt) ``scripts/lef_keepout.py`` cut one obstruction open over the square on each of the
+six threshold implant layers and M1 to M5, and found none there on the wells, Active, Gate and the cut
+layers V0 to V4.
 
 Scan
 ====
