@@ -156,8 +156,10 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 * the top's VSS drop, 2.57% in R-11's second ECO attempt, on the two rails next to the slices that pdngen
   leaves without vias for 86.4 um (`make check-rails-top` fails R-11). A scratch floorplan with the rows
   1.3 um clear of the slices joins every rail within 10.8 um, and needs a whole top run;
-* the top's flat timing with R-7's slices beneath R-11 (`make flat-timing-all`) and the IR split, which
-  misses with the top's VSS drop.
+* the top's flat timing with R-7's slices beneath R-11's third ECO attempt (`make flat-timing-all`):
+  setup -44.6 ps at SS at `scan_out[20]`, hold -24.9 ps from `dispatch1_ready` and -11.7 ps at FF from
+  `ingress1_data[61]` (the shift mode's -205.8 ps from `scan_en` gone); and the IR split, which misses
+  with the top's VSS drop.
 
 Run time: R-11's detailed route took 2 h 59 min at 13 threads, its third ECO attempt 10,892 s (the route
 of 3,556 changed and 1,288 ruled nets: 7,666 violations after the first iteration, none after the fifth),
