@@ -483,6 +483,24 @@ database (28 pins) and passing once the chain's cells were freed and connected i
 
 The ``record`` check needs a row in ``runs/signoff.csv``, which comes with a run made with ``--record``.
 
+The deck's run (``--only drc -j 8 --out build/signoff/top_r14_drc``, 5,013 s)::
+
+    PASS  drc          3 of 3 items passed, 5013 s
+            note: the deck ran on 416 of the die's 2080 windows; --seed draws others
+            note: 131289 markers lie in 17 rules that stock blocks break too, and are not judged
+
+The windows are the same draw as the second attempt's; the other 1,664 were not run.
+
+Project checks on the third attempt's final database: ``make clock-checks LEVEL=amm_top`` found 197 trunk
+segments off M6-M7 (second attempt 209) and 15 clock pins over 40 ps at SS and 7 at TT and FF, worst
+69.8 ps at ``clkbuf_3_6_0`` of the request crossbar's spine tree (both FAIL); ``make check-rails-top``
+FAIL on the two rails below; ``make flat-timing-all OWN_TOP_SIGNOFF=build/signoff/top_r14_rest`` (two
+threads) read func SS setup -44.6 ps at ``scan_out[20]`` and hold -24.9 ps from ``dispatch1_ready``, func
+FF hold -11.7 ps at ``ingress1_data[61]``'s port register, and the same holds in the shift mode (second
+attempt: -205.8 ps from ``scan_en``), all FAIL. The hand-off views were built from this database and
+R-7's slice (``make build/handoff/manifest.json`` with both folders given, two threads): 28 files, and
+each of the twelve SDCs read back within 0.01 ps of the original constraints.
+
 The earlier reading of the VSS drop (above, "no M5-M6 or M6-M7 via" in the box over ``u_slice0``) missed
 its cause. The first VSS rail above the lower slices (y = 138.24 um) and the last below the upper slices
 (y = 254.88 um) have no via to the M5 straps for 86.4 um, over the x range of the slices' M5 pins, where

@@ -39,7 +39,7 @@ C-3    amm_top     clock tree, trials   -212.5       n/a        -179.4  n/a     
 R-9    amm_top     global route, stop   -41.5        -136.3     +0.05   0         n/a   on R-7's views, density 0.35
 R-10   amm_slice   GDS, sign-off        +107.6       0          +6.0    0         0     scratch config; 55 trunk segs
 R-11   amm_top     GDS, sign-off only   -15.9        -83.2      -184.1  0         0     deck clean; 352 slew pins
-R-11   amm_top     3rd ECO, sign-off    -19.7        -77.4      -4.0    0         0     66 slew pins; grid 28 pins
+R-11   amm_top     3rd ECO, sign-off    -19.7        -77.4      -4.0    0         0     deck clean; 66 slew pins
 D-1    amm_top     grid, sign-off deck  n/a          n/a        n/a     n/a       0     floorplan GDS, 416 windows
 =====  ==========  ===================  ===========  =========  ======  ========  ====  =========================
 
