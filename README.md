@@ -132,7 +132,9 @@ flushed in R-3; channels (11.88 um) and the top's SLVT share (8.72%) in R-3; in 
 sign-off deck (no judged marker in 416 of 2,080 windows in the second and third ECO attempts, 4,758 s and
 5,013 s at eight workers; R-3: 28,041 markers in the grid's via stacks) and the routing check (every rule,
 in both attempts); the hand-off views of R-7 and of R-11's third ECO attempt. CI passed 14 of 14 at 13 min 56 s on eight threads (commit
-4d51595) and at 44 min 51 s on two threads beside the top's ECO route (commit a25663f).
+4d51595), at 44 min 51 s on two threads beside the top's ECO route (commit a25663f), and at 47 min 43 s on
+three threads beside the top's drc and flat timing and the hand-off build (commit 83a9f54, after which
+only documents and records changed).
 
 R-11's third ECO attempt (commits 46ac5b4 and d4ac0ca, record in [runs/r11_top.rst](runs/r11_top.rst))
 gave the scan enable a planned hold delay and repaired the nets that the second attempt had left: the
