@@ -46,11 +46,15 @@ proc scan_enable_delay {} {
     if {$port eq "NULL"} {
         error "eco: no scan_en port"
     }
-    set held_ports [case_ports $::env(RESULTS_DIR)/5_1_grt.sdc]
-    if {![dict exists $held_ports scan_en]} {
+    set held ""
+    foreach {kind name value} [case_objects $::env(RESULTS_DIR)/5_1_grt.sdc] {
+        if {$kind eq "ports" && $name eq "scan_en"} {
+            set held $value
+        }
+    }
+    if {$held eq ""} {
         error "eco: the loaded constraints do not hold scan_en"
     }
-    set held [dict get $held_ports scan_en]
     unset_case_analysis [get_ports scan_en]
     est::set_parasitics_src placement
 

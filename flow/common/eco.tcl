@@ -92,24 +92,44 @@ proc missing_nets {when} {
     return [lsort [dict keys $nets]]
 }
 
-# The ports that the loaded constraints hold at a constant value, as a list of port and value. The timer
-# still gives a net held constant its slew, which sign-off judges, but repair_design leaves such a net alone.
-# A set_case_analysis line on ports that this does not read stops the stage.
-proc case_ports {sdc} {
+# The ports and pins that the loaded constraints hold at a constant value, as a list of kind (ports or
+# pins), name and value. The timer still gives a net held constant its slew, which sign-off judges, but
+# repair_design leaves such a net alone: on R-11's top the 20 landing-entry inputs that the top's slice pins
+# dsp_data[11] and dsp_data[12] load, held at 0 by case analysis on those pins, read up to 152.2 ps at
+# sign-off after an ECO that lifted only the ports. A set_case_analysis line that this does not read stops
+# the stage.
+proc case_objects {sdc} {
     set handle [open $sdc]
     set text [read $handle]
     close $handle
-    set ports {}
+    set held {}
     foreach line [split $text \n] {
-        if {![string match {set_case_analysis*get_ports*} $line]} {
+        if {![string match {set_case_analysis*} $line]} {
             continue
         }
-        if {![regexp {^set_case_analysis ([01]) \[get_ports \{?([^\s\}\]]+)\}?\]$} $line -> value port]} {
+        if {![regexp {^set_case_analysis ([01]) \[get_(ports|pins) (?:\{([^\s\{\}]+)\}|([^\s\[\]\{\}]+))\]$} $line \
+                -> value kind braced bare]} {
             error "eco: unread case analysis in $sdc: $line"
         }
-        lappend ports $port $value
+        lappend held $kind "$braced$bare" $value
     }
-    return $ports
+    return $held
+}
+
+# Lift or restore the case analysis that case_objects read
+proc lift_case {held} {
+    foreach {kind name value} $held {
+        set objects [get_$kind $name]
+        if {![llength $objects]} {
+            error "eco: case analysis on $kind $name matches nothing"
+        }
+        unset_case_analysis $objects
+    }
+}
+proc restore_case {held} {
+    foreach {kind name value} $held {
+        set_case_analysis $value [get_$kind $name]
+    }
 }
 
 # Record each signal net's pins with their cells and places
@@ -199,14 +219,12 @@ if {$misses_before > 0 || $cap_misses > 0} {
     set repair_nets [missing_nets before]
     puts "eco: repairing slew and capacitance on [llength $repair_nets] nets ($misses_before slew and\
         $cap_misses capacitance misses)"
-    # The constraints hold the scan enable (and at the top the test mode) at 0, so their nets are repaired
-    # with that hold lifted. On R-11's top the scan-enable net of a clock-gate clone 200 um from its
-    # original (net124363) read 342 ps before and after a repair that held it; lifted, in a scratch session
-    # on the repaired database, repair_design buffered it to 51 ps on its estimate.
-    set held_ports [case_ports $::env(RESULTS_DIR)/5_1_grt.sdc]
-    foreach {port value} $held_ports {
-        unset_case_analysis [get_ports $port]
-    }
+    # The constraints hold the scan enable (and at the top the test mode and two slice pins) at 0, so their
+    # nets are repaired with that hold lifted. On R-11's top the scan-enable net of a clock-gate clone 200 um
+    # from its original (net124363) read 342 ps before and after a repair that held it; lifted, in a scratch
+    # session on the repaired database, repair_design buffered it to 51 ps on its estimate.
+    set held [case_objects $::env(RESULTS_DIR)/5_1_grt.sdc]
+    lift_case $held
     est::set_parasitics_src placement
 
     # A net into an output port is not split for its slew, since the port has no slew limit of its own:
@@ -230,9 +248,7 @@ if {$misses_before > 0 || $cap_misses > 0} {
     if {[llength $other_nets] > 0} {
         repair_only $other_nets -slew_margin 20 -cap_margin 20 -verbose
     }
-    foreach {port value} $held_ports {
-        set_case_analysis $value [get_ports $port]
-    }
+    restore_case $held
 } else {
     puts "eco: no slew or capacitance miss, no repair of either"
 }
