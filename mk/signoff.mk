@@ -3,6 +3,9 @@
 # The top is built on the routed slice's views for sign-off
 SIGNOFF_SLICE_VIEWS = $(BUILD)/amm_slice/final_views
 SIGNOFF_JOBS ?= 8
+# More options for both sign-off runs: the release run gives --record, which writes each level's figures to
+# runs/signoff.csv for the record check of later runs
+SIGNOFF_ARGS ?=
 
 # Build every level to GDS, run the sign-off command on each and then the project's own checks, and build the
 # hand-off views. Each part runs even when one before it failed, and the target fails at the end if any did.
@@ -19,14 +22,14 @@ signoff:
 .PHONY: signoff-slice
 signoff-slice: amm_slice-final
 	$(MAKE) --no-print-directory slice-final-views
-	signoff run signoff/amm_slice.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/amm_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Top to GDS on the routed slice's views, and its sign-off run
 .PHONY: signoff-top
 signoff-top:
 	$(MAKE) --no-print-directory slice-final-views
 	$(MAKE) --no-print-directory amm_top-final SLICE_VIEWS=$(abspath $(SIGNOFF_SLICE_VIEWS))
-	signoff run signoff/amm_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/amm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The project's own checks on the routed levels
 own_checks = clock-checks.amm_slice clock-checks.amm_top scan-flush.amm_slice scan-flush.amm_top xcheck \
