@@ -30,7 +30,8 @@ amm_top_FILES.floorplan = constraints/amm_top.func.sdc flow/common/longlife.tcl 
 
 amm_top_FILES.grt = flow/common/clock_layers.tcl flow/common/clock_trunk_nets.tcl
 amm_top_FILES.eco = flow/amm_top/eco_scan_enable.tcl
-amm_top_FILES.cts = constraints/amm_top.func.sdc flow/common/longlife.tcl /opt/signoff/sdc.tcl flow/common/clock_repair.tcl flow/common/scan_reorder.tcl
+amm_top_FILES.cts = constraints/amm_top.func.sdc flow/common/longlife.tcl /opt/signoff/sdc.tcl flow/common/clock_repair.tcl flow/common/scan_reorder.tcl \
+    flow/common/clock_gate_skew.tcl
 
 $(eval $(call orfs_block,amm_top))
 

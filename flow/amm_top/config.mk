@@ -50,7 +50,11 @@ export CORE_AREA = $(wordlist 5,8,$(AMM_OUTLINE))
 export FOOTPRINT_TCL = $(AMM_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(AMM_FLOW_DIR)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1
-export MACRO_ROWS_HALO_Y = 1
+# Rows end 1.3 um from the slices above and below them. With 1 um, pdngen started the M5 straps at the second
+# rail over the slices' M5 pin range, so the first VSS rail above the lower slices and the last below the
+# upper slices ran 86.4 um without a via (R-11, make check-rails-top), and the IR drop on VSS read 2.57%. A
+# scratch floorplan at 1.3 um joined every rail within 10.8 um of a via.
+export MACRO_ROWS_HALO_Y = 1.3
 export PDN_TCL = $(AMM_FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -115,6 +119,11 @@ export CLOCK_SLEW_TARGET = 32
 # stage's closing setup from -91.8 ps on 21 endpoints to -34.6 ps on 32, and its hold buffers from 2,386 to
 # 1,473 (R-9, R-11).
 export CLOCK_GATE_SKEW = 1
+# The pass delays no gate so far that one of its port registers would be clocked more than 42 ps after its
+# clock's mean register arrival: the sign-off limit is 62.5 ps (5% of 1.25 ns), and the other 20.5 ps are
+# left to routing and repair. R-11's pass, without the cap, delayed the four dispatch load gates by 93 to
+# 126 ps, and their 512 output registers missed the port skew by up to 59.4 ps at SS.
+export CLOCK_GATE_SKEW_PORT_ROOM = 42
 export CLOCK_MEMORY_DRIVER = BUFx24_ASAP7_75t_L
 export CLOCK_PORT_DRIVER = BUFx24_ASAP7_75t_L
 
