@@ -11,10 +11,11 @@
 # date alone never reruns anything, and ORFS's own date checks are bypassed by its do- targets.
 
 PYTHON ?= $(or $(PYTHON_EXE),python3)
-ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/common/stages.mk
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/common/stages.mk -f flow/amm_top/tree.mk
 ORFS_STAGES = synth floorplan globalplace place cts grt route eco final
 
-# ORFS steps, the setting group and the result of each stage
+# ORFS steps, the setting group and the result of each stage. A level may give a stage steps of its own as
+# NAME_STEPS.STAGE.
 orfs_steps.synth = do-yosys-canonicalize do-yosys
 orfs_steps.floorplan = do-copy-sdc do-1_synth do-floorplan
 orfs_steps.globalplace = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -88,9 +89,9 @@ $$($(1)_STAMPS)/$(2).inputs: FORCE $$(if $$(orfs_before.$(2)),$$($(1)_STAMPS)/$$
 	fi
 
 $$($(1)_STAMPS)/$(2).done: $$($(1)_STAMPS)/$(2).inputs $$(if $$(orfs_before.$(2)),$$($(1)_STAMPS)/$$(orfs_before.$(2)).done)
-	@echo "$(1) $(2): running $$(orfs_steps.$(2))"
+	@echo "$(1) $(2): running $$(or $$($(1)_STEPS.$(2)),$$(orfs_steps.$(2)))"
 	@start=$$$$(date +%s); \
-	$$(ORFS_MAKE) $$($(1)_ORFS_ARGS) $$($(1)_ARGS.$(2)) $$(orfs_steps.$(2)) > $$($(1)_WORK)/$(2).log 2>&1 \
+	$$(ORFS_MAKE) $$($(1)_ORFS_ARGS) $$($(1)_ARGS.$(2)) $$(or $$($(1)_STEPS.$(2)),$$(orfs_steps.$(2))) > $$($(1)_WORK)/$(2).log 2>&1 \
 	    || { grep -E 'ERROR|Error' $$($(1)_WORK)/$(2).log | tail -10; echo "$(1) $(2): failed, see $$($(1)_WORK)/$(2).log"; exit 1; }; \
 	echo "$(1) $(2): done in $$$$(( $$$$(date +%s) - start )) s"
 	@touch $$@

@@ -12,6 +12,8 @@ OWN_SLICE_PLACED ?= $(BUILD)/amm_slice/results/asap7/amm_slice/base/3_place.odb
 OWN_TOP_PLACED ?= $(BUILD)/amm_top/results/asap7/amm_top/base/3_place.odb
 OWN_SLICE_SIGNOFF ?= $(BUILD)/signoff/amm_slice
 OWN_TOP_SIGNOFF ?= $(BUILD)/signoff/amm_top
+# The top's hand-off SDC, whose port budgets flat timing reads (scripts/flat_timing.tcl says why)
+OWN_TOP_HANDOFF ?= $(BUILD)/handoff/amm_top
 
 # Sign-off names its corners after the kit's libraries
 CORNER ?= slow
@@ -21,9 +23,10 @@ corner_tag.fast = FF
 
 # make flat-timing CORNER=slow|fast MODE=func|shift
 # Times the top flat with its eight slices in sta. Reads from each level's sign-off run its netlist
-# (OUT/layout/final.v) and the corner's parasitics (OUT/parasitics/SS.spef or FF.spef), and the top's SDC of the
-# mode. The script takes these as FLAT_CORNER, FLAT_MODE, FLAT_TOP_NETLIST, FLAT_SLICE_NETLIST, FLAT_TOP_SPEF,
-# FLAT_SLICE_SPEF and FLAT_REPORTS. Reports go to build/own_checks/flat/MODE_CORNER/.
+# (OUT/layout/final.v) and the corner's parasitics (OUT/parasitics/SS.spef or FF.spef), and the top's hand-off
+# SDC of the mode and corner (make handoff). The script takes these as FLAT_CORNER, FLAT_MODE, FLAT_TOP_NETLIST,
+# FLAT_SLICE_NETLIST, FLAT_TOP_SPEF, FLAT_SLICE_SPEF, FLAT_TOP_SDC and FLAT_REPORTS. Reports go to
+# build/own_checks/flat/MODE_CORNER/.
 .PHONY: flat-timing
 flat-timing:
 	@test -n "$(corner_tag.$(CORNER))" || { echo "flat-timing: CORNER is slow or fast"; exit 1; }
@@ -33,6 +36,7 @@ flat-timing:
 	FLAT_TOP_NETLIST=$(OWN_TOP_SIGNOFF)/layout/final.v FLAT_SLICE_NETLIST=$(OWN_SLICE_SIGNOFF)/layout/final.v \
 	FLAT_TOP_SPEF=$(OWN_TOP_SIGNOFF)/parasitics/$(corner_tag.$(CORNER)).spef \
 	FLAT_SLICE_SPEF=$(OWN_SLICE_SIGNOFF)/parasitics/$(corner_tag.$(CORNER)).spef \
+	FLAT_TOP_SDC=$(OWN_TOP_HANDOFF)/amm_top.$(MODE).$(CORNER).sdc \
 	FLAT_REPORTS=$(OWN_BUILD)/flat/$(MODE)_$(CORNER) \
 	$(STA) -threads $(OWN_THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 \
 	    | tee $(OWN_BUILD)/flat/$(MODE)_$(CORNER).log
@@ -105,7 +109,7 @@ flat-timing-placed: $(OWN_PLACED)/slice.v $(OWN_PLACED)/top.v
 	@set -o pipefail; \
 	FLAT_PLACED=1 FLAT_CORNER=$(CORNER) FLAT_MODE=$(MODE) \
 	FLAT_TOP_NETLIST=$(OWN_PLACED)/top.v FLAT_SLICE_NETLIST=$(OWN_PLACED)/slice.v \
-	FLAT_TOP_SPEF=$(OWN_PLACED)/top.spef FLAT_SLICE_SPEF=$(OWN_PLACED)/slice.spef \
+	FLAT_TOP_SPEF=$(OWN_PLACED)/top.spef FLAT_SLICE_SPEF=$(OWN_PLACED)/slice.spef FLAT_TOP_SDC=constraints \
 	FLAT_REPORTS=$(OWN_PLACED)/$(MODE)_$(CORNER) \
 	$(STA) -threads $(OWN_THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 \
 	    | tee $(OWN_PLACED)/$(MODE)_$(CORNER).log

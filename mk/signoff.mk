@@ -7,12 +7,13 @@ SIGNOFF_JOBS ?= 8
 # runs/signoff.csv for the record check of later runs
 SIGNOFF_ARGS ?=
 
-# Build every level to GDS, run the sign-off command on each and then the project's own checks, and build the
-# hand-off views. Each part runs even when one before it failed, and the target fails at the end if any did.
+# Build every level to GDS, run the sign-off command on each, build the hand-off views and then run the
+# project's own checks, whose flat timing reads the top's hand-off SDC. Each part runs even when one before it
+# failed, and the target fails at the end if any did.
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	for part in signoff-slice signoff-top signoff-own handoff; do \
+	for part in signoff-slice signoff-top handoff signoff-own; do \
 	    $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed in$$failed"; exit 1; fi; \

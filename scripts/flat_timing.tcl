@@ -206,9 +206,37 @@ set status [catch {
   if {!$placed} {
     set ::clock_tree_built 1
   }
-  set sdc constraints/amm_top.$mode.sdc
-  step "reading $sdc"
-  set time [seconds {uplevel #0 [list source $sdc]}]
+  # The port budgets count from the mean clock arrival at the registers. In a flat netlist the sign-off helper
+  # that the constraints source takes that mean over every register, the slices' own included, where the top's
+  # sign-off takes it over the top's registers (a slice is a macro there). On R-11 the flat mean at SS sat
+  # 25.5 ps before the top's (the reference register's arrival 612.5 ps against 638.0 ps), which moved every
+  # port path by as much: flat hold from dispatch1_ready read -24.9 ps where sign-off read +0.6 ps. So the
+  # budgets are read from the top's hand-off SDC of this mode and corner (FLAT_TOP_SDC), which holds them
+  # resolved to numbers on the routed top, as an integrator gets them, and the long-life script is sourced
+  # after it for the memories' typical-only derates, which that SDC cannot name. With FLAT_TOP_SDC set to
+  # "constraints" the top's own constraints are sourced as before.
+  set sdc [setting FLAT_TOP_SDC]
+  if {$sdc eq "constraints"} {
+    set sdc constraints/amm_top.$mode.sdc
+    step "reading $sdc"
+    set time [seconds {uplevel #0 [list source $sdc]}]
+  } else {
+    if {![file readable $sdc]} {
+      error "cannot read $sdc"
+    }
+    set handle [open $sdc]
+    set text [read $handle]
+    close $handle
+    if {![regexp "^# amm_top constraints, $mode mode, $corner corner\n" $text]} {
+      error "$sdc is not the top's hand-off SDC of the $mode mode at the $corner corner"
+    }
+    step "reading $sdc, then flow/common/longlife.tcl at the $corner role"
+    set time [seconds {
+      uplevel #0 [list source $sdc]
+      set ::longlife_role $corner
+      uplevel #0 [list source flow/common/longlife.tcl]
+    }]
+  }
   step "constrained in $time s"
   if {!$placed} {
     foreach clock [all_clocks] {

@@ -87,7 +87,9 @@ export POST_RESIZE_TCL = $(AMM_FLOW_DIR)/place_repair.tcl
 # budgets count from the mean clock arrival at the registers. The slices' clock pins are sinks whose
 # insertion delay the tree builder takes from their timing views.
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+# The top's hook does the clock work only, and a second session of the stage repairs timing on budgets read
+# from the finished tree (flow/amm_top/post_cts.tcl, tree_repair.tcl).
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/amm_top/post_cts.tcl
 export AMM_TIMING_SDC = $(PROJECT_ROOT)/constraints/amm_top.func.sdc
 # Hold repair after the tree may use the kit's HB delay cells, which the platform's *xp* pattern bars. With
 # buffers alone, the first tree stage stopped after 13,143 hold buffers (RSZ-0060); with the delay cells

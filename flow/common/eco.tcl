@@ -2,15 +2,22 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# Start from the route stage's database ahead of its copy to 5_route.odb, and with the constraints that the
-# copy came from, so that a rerun starts from the same database and never repairs twice.
-load_design 5_3_fillcell.odb 5_1_grt.sdc
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
+# Start from the route stage's database ahead of its copy to 5_route.odb, so that a rerun starts from the same
+# database and never repairs twice. The constraints are read only once the routed extraction is annotated
+# (below): they count the port budgets from the register whose clock arrives nearest the mean
+# (at_mean_arrival), chosen when they are read, and the written SDC of the stages before names the one
+# chosen on the placement estimate after the tree. Sign-off chooses it on the extracted layout.
 set step $::env(ECO_STEP)
 if {$step ni {extract repair}} {
     error "eco: unknown step $step"
 }
+set empty $::env(RESULTS_DIR)/5_4_eco_empty_$step.sdc
+set handle [open $empty w]
+puts $handle "# No constraints: flow/common/eco.tcl reads them once the extraction is annotated"
+close $handle
+load_design 5_3_fillcell.odb [file tail $empty]
+file delete $empty
+set block [ord::get_db_block]
 
 # Extract the routed wires into a SPEF
 define_process_corner -ext_model_index 0 X
@@ -151,6 +158,12 @@ proc net_pins {} {
 }
 
 annotate $routed_spef
+set ::clock_tree_built 1
+read_sdc $::env(AMM_TIMING_SDC)
+set_propagated_clock [all_clocks]
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    puts "eco: [lindex [split $key ,] 0] port budgets count from [get_full_name $::clock_arrival::chosen($key)]"
+}
 set misses_before [report_figures before]
 
 # Free the rows and track the changes for an incremental global route
