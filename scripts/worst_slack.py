@@ -221,7 +221,11 @@ def read_flat_log(path, mode, corner):
         match = re.match(r"^flat timing: reading (\S+) and (\S+)$", line)
         if match:
             netlists = (match.group(1), match.group(2))
-        if line == f"flat timing: reading constraints/amm_top.{mode}.sdc":
+        # The port budgets come from the top's hand-off SDC of the mode and corner, with the long-life script
+        # after it, or from the top's constraints
+        if line == f"flat timing: reading constraints/amm_top.{mode}.sdc" or re.match(
+                rf"^flat timing: reading \S+/amm_top\.{mode}\.{CORNER_NAMES[corner]}\.sdc, then "
+                rf"flow/common/longlife\.tcl at the {CORNER_NAMES[corner]} role$", line):
             constraints = True
         if re.match(r"^\s+check\s+WNS \(ps\)\s+TNS \(ps\)$", line):
             in_table = True
@@ -243,7 +247,7 @@ def read_flat_log(path, mode, corner):
     if verdict == "ERROR":
         raise ReportError(f"{path}: the run ended in an error")
     if not constraints:
-        raise ReportError(f"{path}: no line reading constraints/amm_top.{mode}.sdc")
+        raise ReportError(f"{path}: no line reading the top's constraints or hand-off SDC of {mode}, {corner}")
     if netlists is None:
         raise ReportError(f"{path}: no line naming the netlists")
     for check in ("setup", "hold"):
@@ -315,8 +319,9 @@ def note(command, sources, runs, results, corners):
              "The slow corner adds 6% to late cell delays for aging, and the fast corner 3% to the late clock,",
              "which is the capture clock of a hold check, both on top of 5% OCV. The derates of every sign-off",
              "report were read back from the constraints that it was timed with. Flat timing reads the top's",
-             "constraints, which apply the same derates at its corner. The memories have only a typical view,",
-             "derated 10%, so every figure is an estimate.",
+             "hand-off SDC of its mode and corner, whose port budgets are resolved to numbers on the routed top,",
+             "and then the long-life script at its corner, which applies the same derates. The memories have",
+             "only a typical view, derated 10%, so every figure is an estimate.",
              "",
              "Sign-off times the top with each slice by its Liberty view. Flat timing times the top with the",
              "slices' netlists and parasitics.",
