@@ -299,10 +299,13 @@ In its third ECO attempt R-11 misses three budgets, each by a few picoseconds ex
 
 The shift mode's hold from ``scan_en`` passes since the third ECO attempt, which put 14 buffers between
 the port and its tree. The worst setup of R-11 (-13.6 ps at SS on 18 endpoints) lies inside the request
-crossbar's spine and on no port path. Flat timing of R-11's second ECO attempt with R-7's slice netlists
-and parasitics (``make flat-timing-all``) read these port paths lower than sign-off did, with hold at
--20.9 ps from ``dispatch1_ready`` at SS and -20.1 ps from ``ingress1_data[37]`` at FF. Why the two timings
-differ there has not been traced.
+crossbar's spine and on no port path. Flat timing of R-11's third ECO attempt with R-7's slice netlists
+and parasitics (``make flat-timing-all``), with the port budgets read from this hand-off SDC, gives the
+same port-path hold as sign-off: +0.56 ps from ``dispatch1_ready`` at SS and -1.09 ps from
+``ingress1_data[61]`` at FF. Earlier flat runs sourced the constraints in the flat netlist, where the
+sign-off helper took the mean clock arrival over the slices' registers too, 25.5 ps before the top's own
+at SS, and so read these paths up to 25 ps lower. In a flat integration, take the budgets from the
+hand-off SDC, not from a mean over every register of the chip.
 
 Eleven outputs of R-11 switch slower than the block's own 60 ps data slew limit into the 10 fF load of its
 constraints at SS, and none at FF: ten dispatch data bits and ``scan_out[23]``, the worst
@@ -522,9 +525,11 @@ The open items stand in ``signoff/pending`` with their figures.
   estimate. Their power for the IR drop is the specified figure, not a measured one.
 * R-11 was timed in sign-off with the slices as R-7's Liberty views. Its third ECO attempt reads setup
   -13.6 ps at SS on 18 endpoints in the request crossbar's spine and -19.7 ps at ``scan_out[20]``, and
-  hold -4.0 ps at FF on two endpoints. Flat timing with R-7's netlists, on the second ECO attempt, read
-  setup -30.0 ps at SS on register-port paths into ``u_slice3``. The worst slack of each level, mode and
-  corner is in *Worst slack under derate*.
+  hold -4.0 ps at FF on two endpoints. Flat timing with R-7's netlists, on the third ECO attempt, reads
+  setup -34.85 ps at SS on the register-port path into ``u_slice3/u_regs.wdata_in[20]``, where sign-off
+  on the slice's timing model reads +0.1 ps at the slice pin: on ``cfg_wdata[20]``, ``[30]`` and ``[8]``
+  the model is 31 to 39 ps optimistic against flat timing (cause not traced; other pins not compared). The worst slack of each level, mode and corner is in *Worst
+  slack under derate*.
 * R-11's third ECO attempt has 66 pins over the 60 ps data slew limit at SS (24 at TT, 23 at FF) and a
   port skew of 121.9 ps against 62.5 ps in its sign-off run. The project's clock checks (``make
   clock-checks``) found 15 clock-network pins over 40 ps at SS and 197 clock-trunk segments off M6 and

@@ -107,12 +107,17 @@ detailed route and ECO stages (`amm_top_ARGS.route` and `amm_top_ARGS.eco` in `m
 those stages' manifests only.
 
 `make signoff` builds both levels to GDS from a clean checkout, ECO stages included, runs `signoff` on
-each, then the project's own checks (clock-net layers, clock slew per pin, scan shift at both levels, the four-state
-simulation, flat timing per corner and mode, utilization, channels, SLVT share and the IR split). It takes
-hours and runs outside CI, and it ends by building the hand-off views. After detailed routing, an ECO stage
-(`flow/common/eco.tcl`) extracts the routed database, repairs slew, capacitance, hold and setup on it, and
-routes the changed nets again (run E-1), with every net that has a non-default rule, since the router
-cannot read back where it narrowed such a net at its pins (R-10's record).
+each, builds the hand-off views, then runs the project's own checks (clock-net layers, clock slew per pin,
+scan shift at both levels, the four-state simulation, flat timing per corner and mode on the top's hand-off
+SDC, utilization, channels, SLVT share and the IR split). `SIGNOFF_ARGS=--record` gives both sign-off runs
+`--record`. It takes hours and runs outside CI. After detailed routing, an ECO stage
+(`flow/common/eco.tcl`) extracts the routed database, reads the constraints on that extraction, repairs
+slew, capacitance, hold and setup on it, and routes the changed nets again (run E-1), with every net that
+has a non-default rule, since the router cannot read back where it narrowed such a net at its pins (R-10's
+record). The constraints count the port budgets from the register nearest the mean clock arrival, chosen
+when they are read, so the top's tree stage repairs timing in a second session that reads them on the
+finished tree (`flow/amm_top/tree_repair.tcl`), and the ECO stage reads them after the extraction (R-12's
+record).
 
 `make handoff` builds, for each level from its routed database, the GDS, the LEF abstract with the monitor
 keep-out left open, Liberty models at the slow, typical and fast corners, the gate-level and LVS
@@ -158,9 +163,12 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 * the top's VSS drop, 2.57% in R-11's second ECO attempt, on the two rails next to the slices that pdngen
   leaves without vias for 86.4 um (`make check-rails-top` fails R-11). A scratch floorplan with the rows
   1.3 um clear of the slices joins every rail within 10.8 um, and needs a whole top run;
-* the top's flat timing with R-7's slices beneath R-11's third ECO attempt (`make flat-timing-all`):
-  setup -44.6 ps at SS at `scan_out[20]`, hold -24.9 ps from `dispatch1_ready` and -11.7 ps at FF from
-  `ingress1_data[61]` (the shift mode's -205.8 ps from `scan_en` gone); and the IR split, which misses
+* the top's flat timing with R-7's slices beneath R-11's third ECO attempt (`make flat-timing-all`, with
+  the port budgets from the top's hand-off SDC since commit 2c5369d): setup -34.85 ps at SS from the
+  register port into slice 3 (`u_slice3/u_regs.wdata_in[20]`; the top's sign-off reads +0.1 ps at that
+  slice pin on the slice's timing model) and -22.3 ps at `scan_out[20]`, hold -3.98 ps at FF as in
+  sign-off. The flat run's earlier port-path misses (-24.9 ps from `dispatch1_ready`) came from its own
+  reference for the port budgets, which took in the slices' registers; and the IR split, which misses
   with the top's VSS drop.
 
 Run time: R-11's detailed route took 2 h 59 min at 13 threads, its third ECO attempt 10,892 s (the route
