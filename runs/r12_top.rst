@@ -94,3 +94,50 @@ clock from its pin to the register takes about 244 ps and the data from the pin 
 19.4 ps setup time, which gives about -31.6 ps. A hypothesis, not traced in the model's writer: the model
 counts the slice's internal capture clock at its late arrival rather than with the early derate that flat
 timing gives it.
+
+R-12's floorplan, placement and tree
+------------------------------------
+
+Stage times (``make`` log): synthesis 101 s, floorplan 170 s, global placement 766 s, detailed placement
+412 s, tree 5,814 s (its first session 18 min 22 s, its repair session 1 h 18 min). The tree stage shared
+the machine with the release run's slice (eight threads) and CI (three).
+
+``make check-rails-top OWN_TOP_FINAL=<R-12>/2_floorplan.odb``: every VDD and VSS rail within 10.80 um of a
+via, PASS (R-11: two VSS rails of 86.4 um, FAIL).
+
+Tree stage, first session (``4_1_cts.log``): clock repair 19 rounds, 0 nets left over 32 ps (153 drivers
+sized up, 48 clones, 12 repeaters). The skew pass::
+
+    clock_gate_skew: 1427 port registers, -50.0 to 119.5 ps from their clock's mean before the pass
+    clock_gate_skew: u_dispatch_xbar.gen_channel\[0\].u_load_gate.u_icg: 128 port registers up to -28.6 ps after the mean, delay capped from 156.4 to 70.6
+    clock_gate_skew: u_dispatch_xbar.gen_channel\[0\].u_load_gate.u_icg enable -224.5 -> -176.2, 128 registers launching at worst 176.4: 3 buffers, clock 59.6 later (70.6 asked)
+    clock_gate_skew: u_request_xbar.gen_slice\[3\].u_spine_gate.u_icg enable -285.3 -> -160.7, 115 registers launching at worst 753.0: 8 buffers, clock 151.6 later (200.0 asked)
+    clock_gate_skew: 21 clock gates delayed with 71 buffers (BUFx4f_ASAP7_75t_L)
+    clock_gate_skew: reference u_completion_xbar.gen_slice[7].spine_data[17]$_DFF_P_/CLK at -26.1 ps from core_clk's mean after the pass
+    clock_gate_skew: 1427 port registers, -46.3 to 104.2 ps from their clock's mean after the pass
+
+The pass's mean is the slow corner's late arrival over the registers; the helper chose the reference by
+its own mean (midway between early and late, at both corners), so the 26.1 ps is partly the two measures'
+difference. The second session then chose its own reference on the finished tree::
+
+    tree_repair: core_clk port budgets count from u_dispatch_xbar.gen_channel[0].output_data[63]$_DFF_P_/CLK
+
+Repair in that session: setup from -213.8 ps on 214 endpoints to -41.3 ps on 5 (``RSZ-0062``, worst the
+channel 0 load gate's enable), hold on 2,675 endpoints to +0.010 ps with 1,443 buffers; after legalizing,
+setup -41.3 ps and hold -0.6 ps. R-11's tree stage ended at -34.6 ps on 32 endpoints, with 1,473 hold
+buffers for 1,991 endpoints.
+
+Hold repair stood at -234.3 ps for about 1,500 iterations on ``u_reg_port.u_request_sync.stage1/SI``. A
+scratch read of the first session's database shows why: scan chain 33 now starts at that synchronizer's
+first stage, fed from ``scan_in[33]`` with a minimum input delay of 0, and the register's clock arrives
+263 ps after the reference register's (at (7.7, 255.7) um on the west edge, behind the clock repair's
+repeater ``clock_repeater_9125883`` 34 um away). The repair mended it in the end.
+
+Port registers on the finished tree (a scratch read of ``4_cts.odb``, slow corner, placement estimate,
+the pass's own measure): -46.6 to +104.0 ps from the mean, 16 of 1,427 more than 42 ps late. No dispatch
+output register is among them (R-11 at the same point: up to 138.6 ps, 512 over). Two are far out, both
+synchronizer first stages on the west edge: ``u_reg_port.u_request_sync.stage1`` at +104.0 ps and
+``u_core_reset_sync.stage1`` at +89.0 ps, the latter on sign-off's port-register list in R-11 (where it sat
+at 714.7 ps against a mean of 703.0 ps). The other 14 lie between 48.5 and 49.9 ps (dispatch landing
+selects, valids and a credit). Unless routing moves them, these two will miss sign-off's port skew; the
+cause is the tree's reach to single registers on the west edge, and no fix was tried.
