@@ -17,13 +17,15 @@
 #   CLOCK_GATE_SKEW_PORT_ROOM  how far a port register may be clocked after the mean register arrival of its
 #                           clock, in ps; unset, port registers are not looked at
 #
-# The constraints' reference registers. The port budgets count from the register whose clock arrives nearest
-# the mean (at_mean_arrival in the constraints), chosen when post_cts.tcl reads them after the tree, and
-# every later stage reads the same register from the written SDC, since the helper cannot replace a delay
-# with a reference pin. On R-11 that register (gen_ingress[1] entry 1, stored[37]) sat under a gate that
-# this pass then delayed by 37 ps, so every port budget of the flow from the tree on counted from a clock
-# 37 ps later than the one it was chosen at, and a gate's enable could read worse after its own gate was
-# delayed. A gate whose registers include a reference register is therefore left alone.
+# The constraints' reference register. The port budgets count from the register whose clock arrives nearest
+# the mean (at_mean_arrival in the constraints), chosen when they are read. On R-11, where the tree stage
+# repaired in the same session, that register (gen_ingress[1] entry 1, stored[37]) sat under a gate that
+# this pass then delayed by 37 ps, so every port budget of the flow from the tree on counted from a clock 37
+# ps later than the one it was chosen at. The top's tree stage now repairs in a second session that reads
+# the constraints on the finished tree (flow/amm_top/post_cts.tcl), so the pass may move the reference; it
+# reports where the reference ends up against the mean, since its own readings of the enables after the
+# move count from it. (R-12 left alone any gate that clocked the reference; in the release run that held
+# back dispatch channel 1's load gate with its enable at -222.1 ps, and the guard was taken out.)
 #
 # Port registers. Sign-off holds every register on a port path (one that captures from an input with an
 # input delay or launches to an output with an output delay) within the port-skew limit of the mean clock
@@ -220,20 +222,7 @@ if {[skew_env CLOCK_GATE_SKEW_PORT_ROOM ""] ne ""} {
     puts [format "clock_gate_skew: %d port registers, %.1f to %.1f ps from their clock's mean before the pass" \
         $count $early $late]
 }
-# The reference registers, as database names, from the helper's record of the pins that it chose
-set references [dict create]
-if {[array exists ::clock_arrival::chosen]} {
-    foreach key [array names ::clock_arrival::chosen] {
-        set name [get_full_name $::clock_arrival::chosen($key)]
-        set inst [$::skew_block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {[string last / $name] - 1}]]]]
-        if {$inst eq "NULL"} {
-            error "clock_gate_skew.tcl: no instance for the reference pin $name"
-        }
-        dict set references [$inst getName] $name
-        puts "clock_gate_skew: the constraints count port budgets from $name"
-    }
-}
-if {![dict size $references]} {
+if {![array exists ::clock_arrival::chosen] || ![array size ::clock_arrival::chosen]} {
     error "clock_gate_skew.tcl: the loaded constraints chose no reference register; read them with the tree built"
 }
 
@@ -245,17 +234,6 @@ foreach inst [$::skew_block getInsts] {
     if {$enable_slack >= 0} continue
     set registers [skew_registers $inst 0]
     if {![llength $registers]} continue
-    set held ""
-    foreach register $registers {
-        if {[dict exists $references [$register getName]]} {
-            set held [dict get $references [$register getName]]
-        }
-    }
-    if {$held ne ""} {
-        puts [format "clock_gate_skew: %s enable %.1f: left alone, it clocks the reference register %s" \
-            $name $enable_slack $held]
-        continue
-    }
     set launch [skew_launch_slack $registers]
     if {$launch eq ""} continue
     set want [expr {min(-$enable_slack + $skew_margin, $launch - $skew_margin, $skew_max)}]
