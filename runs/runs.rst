@@ -41,6 +41,8 @@ R-10   amm_slice   GDS, sign-off        +107.6       0          +6.0    0       
 R-11   amm_top     GDS, sign-off only   -15.9        -83.2      -184.1  0         0     deck clean; 352 slew pins
 R-11   amm_top     3rd ECO, sign-off    -19.7        -77.4      -4.0    0         0     deck clean; 66 slew pins
 D-1    amm_top     grid, sign-off deck  n/a          n/a        n/a     n/a       0     floorplan GDS, 416 windows
+R-12   amm_top     clock tree           -41.3        n/a        -0.6    n/a       n/a   port-skew cap; grt in progress
+R-13   amm_slice   GDS, SIGNOFF PASS    +107.7       0          +6.0    0         0     clean checkout; 6,930 um2, 51.86%
 =====  ==========  ===================  ===========  =========  ======  ========  ====  =========================
 
 Records: `M-1 <m1_protocol_models.rst>`_, `B-1 <b1_latency.rst>`_, `B-2 <b2_reset_gating.rst>`_,
@@ -49,4 +51,5 @@ Records: `M-1 <m1_protocol_models.rst>`_, `B-1 <b1_latency.rst>`_, `B-2 <b2_rese
 `R-2 <r2_top_tree.rst>`_, `R-3 <r3_top_routed.rst>`_, `R-4 <r4_slice_outline.rst>`_,
 `R-5 <r5_top_stopped.rst>`_, `E-1 <e1_slice_eco.rst>`_,
 `R-6 <r6_top.rst>`_, `C-1 <c1_clock_repair.rst>`_, `R-7 <r7_slice.rst>`_, `T-2 <t2_top_trial.rst>`_, `R-8 <r8_top.rst>`_,
-`C-2 <c2_top_tree.rst>`_, `C-3 <c3_clock_repair_graph.rst>`_, `R-9 <r9_top.rst>`_, `R-10 <r10_slice.rst>`_, `R-11 <r11_top.rst>`_, `D-1 <d1_top_grid_drc.rst>`_.
+`C-2 <c2_top_tree.rst>`_, `C-3 <c3_clock_repair_graph.rst>`_, `R-9 <r9_top.rst>`_, `R-10 <r10_slice.rst>`_, `R-11 <r11_top.rst>`_, `D-1 <d1_top_grid_drc.rst>`_,
+`R-12 <r12_top.rst>`_, `R-13 <r13_release.rst>`_.
