@@ -22,36 +22,37 @@ the runs named in each row, at the commits that the run records give.
 
 Each figure names the run that produced it, and each run's record in [runs/](runs/runs.rst) gives its
 commit. Slacks rest on typical-only memory views derated 10%, so they are estimates. The slice of record
-is R-7. The last routed top is R-11, on R-7's views and the locked outline, from R-9's placement with the
-clock-gate skew pass, routed with no router violation. Its third ECO attempt (commit d4ac0ca) and final
-stage are the top's current database, taken through `signoff run --only` in two runs, drc alone and every
-other check, so it has no sign-off verdict; where that run could not measure a figure (the IR drop), the
-second ECO attempt's (commit ea73a63) is given. R-3, built on the first routed slice's views before the
-closure fixes, is the last top with a whole sign-off run. R-10, a slice run with the current flow, went
-through its ECO and final stages with no router violation and passed every check of a `signoff run` on a
-scratch copy of the slice's configuration but `record`.
+is R-13, which `make` built in a clean checkout (runs/r13_release.rst) and which passed `signoff run
+--record` (SIGNOFF PASS); R-13's top is being built on its views. The last routed top is R-11, on R-7's
+slice views and the locked outline, from R-9's placement with the clock-gate skew pass, routed with no
+router violation. Its third ECO attempt (commit d4ac0ca) and final stage are the top's current database,
+taken through `signoff run --only` in two runs, drc alone and every other check, so it has no sign-off
+verdict; where that run could not measure a figure (the IR drop), the second ECO attempt's (commit
+ea73a63) is given. R-3, built on the first routed slice's views before the closure fixes, is the last top
+with a whole sign-off run. R-12, a trial of the current top flow on R-7's views, has reached global
+routing (runs/r12_top.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
 | throughput, four requests a cycle to four slices | >= 4,000 per 1,000 cycles | 4,000 | bench, workload run (R-1) |
 | ingress to dispatch latency, not parked | <= 12 cycles | 10 | bench, workload run (R-1) |
 | uniformly random windows | reported | 3,520 per 1,000 cycles | bench, random run (R-1) |
-| slice cells | about 22,000 | 21,334 synthesized, 31,216 placed and routed (2,954 hold buffers, 4,482 placement buffers, 2,725 slew, capacitance, long-wire and setup repair cells, 948 clock tree cells, 178 port buffers, 149 tie cells) | R-7 (`scripts/count_cells.py`) |
+| slice cells | about 22,000 | 21,334 synthesized; 31,113 placed and routed in R-13 (sign-off); R-7, counted by origin: 31,216 (2,954 hold buffers, 4,482 placement buffers, 2,725 slew, capacitance, long-wire and setup repair cells, 948 clock tree cells, 178 port buffers, 149 tie cells) | R-7 (`scripts/count_cells.py`) |
 | top's own cells | about 18,000 | 29,447 synthesized: dispatch crossbar 14,257 (its 32 landing entries of 128 bits are 4,096 flops), request crossbar 7,034, ingress ports 4,784, completion crossbar and ports 1,956, register port 855 | R-3 (`scripts/count_cells.py`) |
-| slice setup / hold slack, all corners and modes | >= 0 | +105.2 ps (SS, func) / +7.5 ps (FF), met | R-7 sign-off run |
+| slice setup / hold slack, all corners and modes | >= 0 | +107.7 ps (SS, func) / +6.0 ps (FF), met (R-7: +105.2 / +7.5 ps) | R-13 sign-off run |
 | top setup / hold slack | >= 0 | setup -13.6 ps (SS, func, 18 endpoints) and -19.7 ps at the output `scan_out[20]` (SS, func, 1 endpoint); hold -4.0 ps (FF, func and shift, 2 endpoints: one inside the request crossbar, and `ingress1_data[61]` at -1.1 ps); the shift mode's hold from `scan_en` met (second attempt: -184.1 ps); missed (R-3: -122.9 ps / -59.9 ps) | R-11 third ECO attempt, `signoff run --only` |
-| slice utilization | 53% (routed) | 51.93%, met | R-7 (`check_targets.py`) |
+| slice utilization | 53% (routed) | 51.86%, met (R-7: 51.93%) | R-13 (`check_targets.py`) |
 | die area | slice <= 13,618 um2, top <= 201,246 um2 | slice 13,617.7 um2 (100.872 x 135 um), met; top 511.92 x 393.12 um (201,246 um2 in the sign-off run's figures), routed | R-7, R-11 |
 | channels between slices | <= 12 um | 11.88 um, routed top | R-3 |
-| SLVT share | <= 35% of cells | slice 6.06%, top 8.72%, both routed | R-7, R-3 |
-| data slew | <= 60 ps | slice: no pin over, met; top: 66 pins over at SS, 24 at TT, 23 at FF, worst 152.2 ps at two dispatch landing-entry inputs, missed (second attempt: 352 at SS; R-3: 2,740) | R-7, R-11 third ECO attempt |
-| clock slew at every clock-tree pin | <= 40 ps at SS, TT and FF in both modes | slice: no pin over, worst 34.7 ps, met; top: 15 pins over at SS and 7 at TT and FF, worst 69.8 ps at two spine tree buffers, missed (R-3: 2,192 over, worst 257.1 ps) | R-7, R-11 third ECO attempt (`check_clock_slew.tcl`) |
+| SLVT share | <= 35% of cells | slice 6.05%, top 8.72%, both routed | R-13, R-3 |
+| data slew | <= 60 ps | slice: no pin over, met (R-7, R-13); top: 66 pins over at SS, 24 at TT, 23 at FF, worst 152.2 ps at two dispatch landing-entry inputs, missed (second attempt: 352 at SS; R-3: 2,740) | R-7, R-11 third ECO attempt |
+| clock slew at every clock-tree pin | <= 40 ps at SS, TT and FF in both modes | slice: no pin over, met (R-7 worst 34.7 ps; R-13 `check_clock_slew.tcl` passes all six runs, sign-off 24.0 ps); top: 15 pins over at SS and 7 at TT and FF, worst 69.8 ps at two spine tree buffers, missed (R-3: 2,192 over, worst 257.1 ps) | R-7, R-11 third ECO attempt (`check_clock_slew.tcl`) |
 | port skew at port registers | <= 62.5 ps | top: 121.9 ps at SS, 512 of 1,372 port registers over, all under the four dispatch load gates that the clock-gate skew pass delays, missed (R-3: 97.7 ps) | R-11 third ECO attempt, `signoff run --only` |
-| clock trunks on M5-M6 (slice), M6-M7 (top) | no exceptions | slice: 134 segments off M5-M6 (R-7), 55 in R-10's final slice; top: 197 off M6-M7 (second attempt 209, R-3: 311); missed | R-7, R-10, R-11 third ECO attempt |
-| static IR drop | 0.5% slice + 1.5% top | slice 0.32%; top VDD 1.07%, VSS 2.57% on two rails that pdngen left without vias for 86.4 um (`make check-rails-top`), missed (R-3: 1.23%); not measured on the third ECO attempt, whose scan-enable chain has 28 supply pins on no net | R-7, R-11 second ECO attempt, `signoff run --only` |
-| scan shift through every chain | pass | slice: 4 chains pass; top: 37 chains pass | R-7, R-3 |
+| clock trunks on M5-M6 (slice), M6-M7 (top) | no exceptions | slice: 55 segments off M5-M6 in R-13, the longest 3.55 um of M2 (R-7: 134; R-10: 55); top: 197 off M6-M7 (second attempt 209, R-3: 311); missed | R-7, R-10, R-11 third ECO attempt |
+| static IR drop | 0.5% slice + 1.5% top | slice 0.318% (R-13; R-7 0.32%); top VDD 1.07%, VSS 2.57% on two rails that pdngen left without vias for 86.4 um (`make check-rails-top`), missed (R-3: 1.23%); not measured on the third ECO attempt, whose scan-enable chain has 28 supply pins on no net | R-7, R-11 second ECO attempt, `signoff run --only` |
+| scan shift through every chain | pass | slice: 4 chains pass; top: 37 chains pass | R-13 (R-7), R-3 |
 | four-state simulation, no control output unknown after reset | pass | pass | CI |
-| all modes and corners closed at both levels, hand-off views | exit criteria | slice: SIGNOFF PASS, every mode and corner closed, its trunk layers missed; top: 23 checks passed and drc passed (416 of 2,080 windows); slack, clocks, electrical, grid (28 supply pins of the scan-enable chain on no net) and ir (not measured) miss, record has no row; hand-off views built from R-7 and R-11's third ECO attempt, 28 files, every SDC read-back within 0.01 ps | R-7, R-11 third ECO attempt |
+| all modes and corners closed at both levels, hand-off views | exit criteria | slice: SIGNOFF PASS (R-13 with `--record`, and R-7), every mode and corner closed, its trunk layers missed; top: 23 checks passed and drc passed (416 of 2,080 windows); slack, clocks, electrical, grid (28 supply pins of the scan-enable chain on no net) and ir (not measured) miss, record has no row; hand-off views built from R-7 and R-11's third ECO attempt, 28 files, every SDC read-back within 0.01 ps | R-7, R-11 third ECO attempt |
 
 ## RTL freeze
 
@@ -62,9 +63,9 @@ report, a review or a failing test. Changes since the freeze:
 |---|---|---|
 | 78c3721 | the window-state assertion is armed once a reset has been seen | the top's gate-level simulation stopped at 1 ns in all 22 runs on power-up register contents (R-3 sign-off run); the synthesized slice netlist is unchanged apart from source-line attributes |
 
-The slice of record (R-7) is routed on the specification's 53% outline of 100.872 x 135 um (core 99.792
-x 133.92 um), which the locked limits hold as a die area. The top's die on that slice is 511.92 x 393.12 um
-(specification, *Sizes as built*) and has not been built yet.
+The slices of record (R-7, and now R-13) are routed on the specification's 53% outline of 100.872 x
+135 um (core 99.792 x 133.92 um), which the locked limits hold as a die area. The top on that slice is
+511.92 x 393.12 um (specification, *Sizes as built*), routed in R-11.
 
 ## Layout of the repository
 
@@ -149,20 +150,24 @@ drc) passed 23 checks, and its drc run passed.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-* the slice's clock trunk layers, 134 segments off M5-M6 (R-7). R-10, a slice run with the trunk spacing
-  rule and guide copies, has 55 and passed 28 checks of a `signoff run` on a scratch copy of the slice's
-  configuration, stopping only at `record`. The top is built on R-7's views, so R-7 stays the slice of
-  record;
+* the slice's clock trunk layers: 55 segments off M5-M6 in R-13, the slice of record, the longest 3.55 um
+  of M2 (R-7: 134). R-13 passes every other check of `signoff run --record` and every other project
+  check on the slice (clock slew, scan shift, utilization, SLVT share, rails);
 * the routed top (R-11, third ECO attempt): setup -13.6 ps on 18 endpoints and -19.7 ps at `scan_out[20]`,
   hold -4.0 ps at FF on two endpoints, 66 data-slew pins over 60 ps at SS (20 of them on nets that the
   constraints hold by case analysis on slice pins, which the ECO's slew repair does not lift), 15 clock
   pins over 40 ps, port skew 121.9 ps (the clock-gate skew pass's delay on the four dispatch load gates),
   197 trunk segments off M6-M7, and 28 supply pins of the scan-enable chain on no net, so that sign-off's
-  grid check fails and its IR check cannot run. The ECO stage is fixed for the last (commit faadc59), not
-  yet run;
+  grid check fails and its IR check cannot run. The ECO stage is fixed for the last (commit faadc59) and
+  now lifts case analysis on pins for its slew repair (932e8fd); neither has run in a whole ECO yet;
 * the top's VSS drop, 2.57% in R-11's second ECO attempt, on the two rails next to the slices that pdngen
-  leaves without vias for 86.4 um (`make check-rails-top` fails R-11). A scratch floorplan with the rows
-  1.3 um clear of the slices joins every rail within 10.8 um, and needs a whole top run;
+  leaves without vias for 86.4 um (`make check-rails-top` fails R-11). With the rows 1.3 um clear of the
+  slices (commit b361f20), R-12's floorplan joins every rail within 10.80 um (`make check-rails-top`
+  passes); no top with it has been routed yet;
+* port skew and the clock gates' enables: the skew pass now keeps port registers within 42 ps of the mean
+  (b361f20). In R-12's tree no dispatch output register is over that, but two synchronizer first stages on
+  the west edge sit 89 and 104 ps late in the flow's reading, and the dispatch load gates' enables keep
+  their misses for the repair (R-12's tree stage ended at -41.3 ps on the channel 0 gate's enable);
 * the top's flat timing with R-7's slices beneath R-11's third ECO attempt (`make flat-timing-all`, with
   the port budgets from the top's hand-off SDC since commit 2c5369d): setup -34.85 ps at SS from the
   register port into slice 3 (`u_slice3/u_regs.wdata_in[20]`; the top's sign-off reads +0.1 ps at that
@@ -173,8 +178,12 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 
 Run time: R-11's detailed route took 2 h 59 min at 13 threads, its third ECO attempt 10,892 s (the route
 of 3,556 changed and 1,288 ruled nets: 7,666 violations after the first iteration, none after the fifth),
-its final stage 1,011 s, and its sign-off run without drc 3,036 s at five workers. A whole top run with its
-ECO and sign-off still does not fit a working session.
+its final stage 1,011 s, and its sign-off run without drc 3,036 s at five workers. R-12's tree stage took
+5,814 s (its repair session 1 h 18 min). A whole top run with its ECO and sign-off still does not fit a
+working session. The slice from a clean checkout took about 2.6 h to its views (R-13) and its sign-off run
+1,650 s at four workers.
 
-Release 1.0 has not been made. It waits for a `make signoff` run from a clean checkout that builds both
-levels of record, and the README will then name its commit and the block's state.
+Release 1.0 has not been made. R-13, the build for it, has its slice built and signed off from a clean
+checkout; its top is in its tree stage. Once the top is built, `make signoff SIGNOFF_ARGS=--record` at the
+release commit runs the sign-off of both levels, the hand-off and the project's own checks on it, and the
+README will then name that commit and the block's state.
