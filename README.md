@@ -180,7 +180,8 @@ Run time: R-11's detailed route took 2 h 59 min at 13 threads, its third ECO att
 of 3,556 changed and 1,288 ruled nets: 7,666 violations after the first iteration, none after the fifth),
 its final stage 1,011 s, and its sign-off run without drc 3,036 s at five workers. R-12's tree stage took
 5,814 s (its repair session 1 h 18 min). A whole top run with its ECO and sign-off still does not fit a
-working session. The slice from a clean checkout took about 2.6 h to its views (R-13) and its sign-off run
+working session. The slice from a clean checkout took 10,818 s to its views (R-13: 7,352 s to the route, 3,466 s for ECO,
+final and views) and its sign-off run
 1,650 s at four workers.
 
 Release 1.0 has not been made. R-13, the build for it, has its slice built and signed off from a clean
