@@ -141,3 +141,21 @@ synchronizer first stages on the west edge: ``u_reg_port.u_request_sync.stage1``
 at 714.7 ps against a mean of 703.0 ps). The other 14 lie between 48.5 and 49.9 ps (dispatch landing
 selects, valids and a credit). Unless routing moves them, these two will miss sign-off's port skew; the
 cause is the tree's reach to single registers on the west edge, and no fix was tried.
+
+R-12's global route (in progress)
+---------------------------------
+
+``do-5_1_grt`` from R-12's tree (eight threads, beside the release build's top): no overflow after 13
+extra rip-up rounds (R-11: 33), 1,086,374 um of wire (R-11: 1,068,875 um), slew repair 1,352 buffers in
+1,341 nets (R-11: 1,107 in 733). Setup repair began at -215.5 ps on 821 endpoints (R-11: -198.2 ps on 299),
+worst ``u_request_xbar.gen_slice[3].spine_data[118]``, and stood at -92.0 ps after 1,392 iterations.
+
+A scratch read of R-12's ``4_cts.odb`` (the tree stage's end, placement estimate, slow corner) shows that
+path at +1.7 ps: from ``u_request_xbar.gen_slice[6].priority_port[0]`` (ungated) into slice 3's spine
+registers, whose gate the skew pass delayed by 151.6 ps, and through ``hold127388``, an HB4xp67 of
+122.4 ps that the tree stage's hold repair put there. The worst five endpoints at that point are the
+channel 0 and 2 dispatch load gates' enables (-42.8, -37.8 ps) and spine data of slices 5 and 3 (-40.9 to
+-37.1 ps). So the tree stage's hold repair spends the setup room that the pass gave paths into a delayed
+group, down to the 0 ps setup margin on the placement estimate, and the global routes then take those
+paths far below it. A setup margin for the tree stage's hold repair, or delaying the source groups with
+their destinations, would address it; neither was tried.
