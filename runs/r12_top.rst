@@ -142,13 +142,18 @@ at 714.7 ps against a mean of 703.0 ps). The other 14 lie between 48.5 and 49.9 
 selects, valids and a credit). Unless routing moves them, these two will miss sign-off's port skew; the
 cause is the tree's reach to single registers on the west edge, and no fix was tried.
 
-R-12's global route (in progress)
----------------------------------
+R-12's global route
+-------------------
 
 ``do-5_1_grt`` from R-12's tree (eight threads, beside the release build's top): no overflow after 13
 extra rip-up rounds (R-11: 33), 1,086,374 um of wire (R-11: 1,068,875 um), slew repair 1,352 buffers in
 1,341 nets (R-11: 1,107 in 733). Setup repair began at -215.5 ps on 821 endpoints (R-11: -198.2 ps on 299),
-worst ``u_request_xbar.gen_slice[3].spine_data[118]``, and stood at -92.0 ps after 1,392 iterations.
+worst ``u_request_xbar.gen_slice[3].spine_data[118]``, and ended at -38.9 ps on 7 endpoints (worst the
+channel 2 dispatch load gate's enable; 511 buffers removed, 86 inserted, 641 resized). Hold repair then took
+1,295 endpoints to +0.013 ps with 722 buffers. The stage took 8,547 s, 6,454 s of it in timing repair.
+Its closing report (``5_global_route.rpt``): worst setup -39.01 ps, total -469.43 ps, design area
+119,527 um2 (61%); R-11 ended its stage at -20.2 ps on 3 endpoints. R-12 stops here: its route and ECO
+would repeat what R-13 builds on its own slice.
 
 A scratch read of R-12's ``4_cts.odb`` (the tree stage's end, placement estimate, slow corner) shows that
 path at +1.7 ps: from ``u_request_xbar.gen_slice[6].priority_port[0]`` (ungated) into slice 3's spine

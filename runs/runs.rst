@@ -41,7 +41,7 @@ R-10   amm_slice   GDS, sign-off        +107.6       0          +6.0    0       
 R-11   amm_top     GDS, sign-off only   -15.9        -83.2      -184.1  0         0     deck clean; 352 slew pins
 R-11   amm_top     3rd ECO, sign-off    -19.7        -77.4      -4.0    0         0     deck clean; 66 slew pins
 D-1    amm_top     grid, sign-off deck  n/a          n/a        n/a     n/a       0     floorplan GDS, 416 windows
-R-12   amm_top     clock tree           -41.3        n/a        -0.6    n/a       n/a   port-skew cap; grt in progress
+R-12   amm_top     global route         -39.0        -469.4     +0.01   0         n/a   port-skew cap; rails pass
 R-13   amm_slice   GDS, SIGNOFF PASS    +107.7       0          +6.0    0         0     clean checkout; 6,930 um2, 51.86%
 =====  ==========  ===================  ===========  =========  ======  ========  ====  =========================
 
