@@ -98,6 +98,16 @@ timing gives it.
 R-12's floorplan, placement and tree
 ------------------------------------
 
+.. image:: images/amm_top_placed_r12.png
+   :width: 500
+
+The placed top, its cells coloured by unit (the placement report target of ``mk/top.mk`` with
+``BUILD=/var/cache/amm/r12``, which also read the placed timing)::
+
+    setup at slow corner (derated): WNS 7.5 ps, TNS 0.0 ps, 0 violating endpoints
+    spine 60290 um2, cells 6470 um2, 47975 cells, 10.7%
+
+
 Stage times (``make`` log): synthesis 101 s, floorplan 170 s, global placement 766 s, detailed placement
 412 s, tree 5,814 s (its first session 18 min 22 s, its repair session 1 h 18 min). The tree stage shared
 the machine with the release run's slice (eight threads) and CI (three).
