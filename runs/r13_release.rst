@@ -74,3 +74,20 @@ stopped by its process number 8 minutes in: the skew pass left dispatch channel 
 (enable -222.1 ps), since its registers held the constraints' reference register. Commit 604f30e took that
 guard out (the second session reads the constraints on the finished tree), and the tree stage started
 again at 604f30e; the stages before it were found current.
+
+The top's tree stage at 604f30e took 5,467 s: its first session 19 min 57 s, its repair session
+1 h 11 min (``4_1_cts.log``, ``4_2_tree_repair.log`` in the clone's build):
+
+* clock repair: 146 drivers sized up, 60 clones, 8 repeaters, no net left over 32 ps;
+* skew pass: 22 gates delayed with 75 buffers; the dispatch load gates capped at 37 to 84 ps by their port
+  registers' room, their enables -222.1 to -304.6 ps before the pass and -222.6 to -304.6 ps after it;
+  port registers -60.1 to +100.2 ps from the mean before the pass and -34.8 to +84.8 ps after it, in the
+  pass's reading;
+* repair session: reference ``u_dispatch_xbar.dsp_credit[1]``; setup from -300.6 ps on 242 endpoints to
+  -112.3 ps on 6 (``RSZ-0062``, worst the channel 0 dispatch load gate's enable); hold on 3,281 endpoints
+  to +0.002 ps with 5,157 buffers (R-12: 2,675 and 1,443); after legalizing, setup -112.4 ps and hold
+  -0.6 ps.
+
+Its global route started at 18:48 UTC; the session's end stops it, and it starts again from the tree
+stage's database in the next one. The dispatch enables start worse on this placement than on R-12's
+(-224.5 ps before the pass), and the cap leaves the pass little to give them.

@@ -43,6 +43,7 @@ R-11   amm_top     3rd ECO, sign-off    -19.7        -77.4      -4.0    0       
 D-1    amm_top     grid, sign-off deck  n/a          n/a        n/a     n/a       0     floorplan GDS, 416 windows
 R-12   amm_top     global route         -39.0        -469.4     +0.01   0         n/a   port-skew cap; rails pass
 R-13   amm_slice   GDS, SIGNOFF PASS    +107.7       0          +6.0    0         0     clean checkout; 6,930 um2, 51.86%
+R-13   amm_top     clock tree           -112.4       n/a        -0.6    n/a       n/a   clean checkout; 5,157 hold bufs
 =====  ==========  ===================  ===========  =========  ======  ========  ====  =========================
 
 Records: `M-1 <m1_protocol_models.rst>`_, `B-1 <b1_latency.rst>`_, `B-2 <b2_reset_gating.rst>`_,

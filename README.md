@@ -23,7 +23,7 @@ the runs named in each row, at the commits that the run records give.
 Each figure names the run that produced it, and each run's record in [runs/](runs/runs.rst) gives its
 commit. Slacks rest on typical-only memory views derated 10%, so they are estimates. The slice of record
 is R-13, which `make` built in a clean checkout (runs/r13_release.rst) and which passed `signoff run
---record` (SIGNOFF PASS); R-13's top is being built on its views. The last routed top is R-11, on R-7's
+--record` (SIGNOFF PASS); R-13's top, built on its views, has reached global routing. The last routed top is R-11, on R-7's
 slice views and the locked outline, from R-9's placement with the clock-gate skew pass, routed with no
 router violation. Its third ECO attempt (commit d4ac0ca) and final stage are the top's current database,
 taken through `signoff run --only` in two runs, drc alone and every other check, so it has no sign-off
@@ -185,6 +185,7 @@ final and views) and its sign-off run
 1,650 s at four workers.
 
 Release 1.0 has not been made. R-13, the build for it, has its slice built and signed off from a clean
-checkout; its top is in its tree stage. Once the top is built, `make signoff SIGNOFF_ARGS=--record` at the
+checkout; its top has finished its tree stage (setup -112.4 ps on the dispatch load gates' enables, 5,157
+hold buffers) and its global route starts again in the next session. Once the top is built, `make signoff SIGNOFF_ARGS=--record` at the
 release commit runs the sign-off of both levels, the hand-off and the project's own checks on it, and the
 README will then name that commit and the block's state.
