@@ -23,6 +23,12 @@ amm_top_ARGS.eco = NUM_CORES=13 HOLD_SLACK_MARGIN=10 ECO_PLANNED_DELAY_TCL=flow/
 # enable's planned hold delay (flow/amm_top/eco_scan_enable.tcl), which the shift mode needs and the flow's
 # constraints, holding scan_en at 0, do not time.
 
+# The tree stage's timing repair keeps 20 ps of setup slack, which its hold repair also leaves to every
+# path it delays. On R-12 the tree stage ended at -41.3 ps with hold buffers of up to 122 ps (HB4) placed on
+# paths at no setup margin, and global routing started at -215.5 ps on 821 endpoints. The setting counts in
+# the tree stage's manifest only.
+amm_top_ARGS.cts = SETUP_SLACK_MARGIN=20
+
 # Files that no setting names: the constraints and what they source, and the outline that the floorplan
 # scripts source
 amm_top_FILES.floorplan = constraints/amm_top.func.sdc flow/common/longlife.tcl /opt/signoff/sdc.tcl \

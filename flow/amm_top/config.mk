@@ -95,6 +95,15 @@ export AMM_TIMING_SDC = $(PROJECT_ROOT)/constraints/amm_top.func.sdc
 # buffers alone, the first tree stage stopped after 13,143 hold buffers (RSZ-0060); with the delay cells
 # and the other small cells freed it needed 866 (run R-2).
 export AMM_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+# Before the tree is built, every clock gate whose registers lie more than 40 um apart in x or in y, the
+# specification's leaf length, gets copies of itself by location (flow/common/clock_gate_split.tcl), so that
+# the tree under each gate is shallow and its clock pin is clocked nearer its registers. On R-13's tree the
+# dispatch load gates' clock pins arrived 405 ps before the constraints' reference register under nine levels
+# of buffers, and their enables missed by 112.5 ps after repair. In a scratch tree on R-13's placement the
+# pass split 69 of 87 gates into 246 (177 copies), and the channel 0 load gate's clock pin arrived 247 ps
+# before the reference, 158 ps later than on R-13's tree (first session of the stage, before repair).
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/clock_gate_split.tcl
+export CLOCK_GATE_SPLIT_SPAN = 40
 # The top's 449 ungated registers are sparse along the spine, and the builder's own clustering left leaf
 # nets up to 128 um wide. In R-3 the two registers at the far ends of such leaves had 257 ps of clock slew and
 # missed hold by up to 60 ps at FF. In a trial tree on R-5's placement, leaves of at most ten sinks within
