@@ -906,6 +906,15 @@ placement estimate:
 The target of 32 ps leaves 8 ps for routed leaves, which run on M2 to M4 while the estimate takes the
 clock wire at M5's resistance.
 
+At the top, clock gates are split by location before the tree is built
+(``flow/common/clock_gate_split.tcl``). A gate whose registers lie more than 40 um apart in x or in y,
+the leaf length above, gets copies of itself on the same clock, enable and test enable: its loads are
+halved at the median along the longer side of their box until every group fits 40 um, and each group
+gets its own copy at its centre. The tree under each copy is then a leaf or two deep, and the tree
+builder balances the copies' clock pins from above, so the gate's clock pin is clocked nearly as late
+as its registers and its enable keeps the period. A gate's enable then drives several copies, which
+the timing repair buffers.
+
 Timing budgets
 --------------
 

@@ -63,7 +63,7 @@ orfs_tool.final = openroad -version
 
 # The constraints are read when the netlist becomes a database, at the start of the floorplan stage. The
 # project's own settings count in every stage unless listed here as read by the tree stage only.
-orfs_tree_only = CLOCK_GATE_SKEW CLOCK_GATE_SKEW_PORT_ROOM CLOCK_GATE_SPLIT_SPAN
+orfs_tree_only = CLOCK_GATE_SKEW CLOCK_GATE_SKEW_PORT_ROOM CLOCK_GATE_SPLIT_SPAN PORT_REGISTER_PULL
 orfs_skip.synth = SDC_FILE $(orfs_tree_only)
 orfs_skip.floorplan = $(orfs_tree_only)
 orfs_skip.globalplace = $(orfs_tree_only)

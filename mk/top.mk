@@ -37,7 +37,7 @@ amm_top_FILES.floorplan = constraints/amm_top.func.sdc flow/common/longlife.tcl 
 amm_top_FILES.grt = flow/common/clock_layers.tcl flow/common/clock_trunk_nets.tcl
 amm_top_FILES.eco = flow/amm_top/eco_scan_enable.tcl
 amm_top_FILES.cts = constraints/amm_top.func.sdc flow/common/longlife.tcl /opt/signoff/sdc.tcl flow/common/clock_repair.tcl flow/common/scan_reorder.tcl \
-    flow/common/clock_gate_skew.tcl flow/amm_top/tree_repair.tcl flow/amm_top/tree.mk
+    flow/common/clock_gate_skew.tcl flow/common/port_register_pull.tcl flow/amm_top/tree_repair.tcl flow/amm_top/tree.mk
 
 # The tree stage repairs timing in a second session (flow/amm_top/post_cts.tcl says why)
 amm_top_STEPS.cts = do-4_1_cts do-tree-repair do-4_cts

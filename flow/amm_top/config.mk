@@ -135,6 +135,13 @@ export CLOCK_GATE_SKEW = 1
 # left to routing and repair. R-11's pass, without the cap, delayed the four dispatch load gates by 93 to
 # 126 ps, and their 512 output registers missed the port skew by up to 59.4 ps at SS.
 export CLOCK_GATE_SKEW_PORT_ROOM = 42
+# After the skew pass, a port register still clocked more than that room after the mean has the top buffer
+# of the single-load run above its leaf taken out, step by step, while the clock slew holds
+# (flow/common/port_register_pull.tcl). On the scratch tree of R-13's placement with clock gates split, the
+# core reset synchronizer's first stage at the west edge went from 75.3 to 19.7 ps after the mean with two
+# buffers taken out; the 32 other registers over the room (the dispatch channel 3 outputs at 50.4 to 52.6
+# ps, inside the 62.5 ps limit) hang on leaves whose net above has other loads.
+export PORT_REGISTER_PULL = 1
 export CLOCK_MEMORY_DRIVER = BUFx24_ASAP7_75t_L
 export CLOCK_PORT_DRIVER = BUFx24_ASAP7_75t_L
 

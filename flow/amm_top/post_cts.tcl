@@ -24,6 +24,11 @@ if {[info exists ::env(CLOCK_GATE_SKEW)] && $::env(CLOCK_GATE_SKEW)} {
   source $::env(PROJECT_ROOT)/flow/common/clock_gate_skew.tcl
 }
 
+# Take late port registers' branches up the tree, within the port-skew room
+if {[info exists ::env(PORT_REGISTER_PULL)] && $::env(PORT_REGISTER_PULL)} {
+  source $::env(PROJECT_ROOT)/flow/common/port_register_pull.tcl
+}
+
 # Reorder the scan chains along the clock leaves
 source $::env(PROJECT_ROOT)/flow/common/scan_reorder.tcl
 
