@@ -88,6 +88,9 @@ The top's tree stage at 604f30e took 5,467 s: its first session 19 min 57 s, its
   to +0.002 ps with 5,157 buffers (R-12: 2,675 and 1,443); after legalizing, setup -112.4 ps and hold
   -0.6 ps.
 
-Its global route started at 18:48 UTC; the session's end stops it, and it starts again from the tree
-stage's database in the next one. The dispatch enables start worse on this placement than on R-12's
-(-224.5 ps before the pass), and the cap leaves the pass little to give them.
+Its global route started at 18:48 UTC and was stopped by the session's end. It started again from the
+tree stage's database at 19:03 the next day and was stopped by its process number at 19:39, before its
+first figures, when the clone moved to commit 94036e9 for R-14 (runs/r14_top.rst), which builds the top
+again from the tree stage on the same placement. The dispatch enables start worse on this placement than
+on R-12's (-224.5 ps before the pass), and the cap leaves the pass little to give them. R-13's top record
+ends at its tree stage.

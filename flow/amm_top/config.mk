@@ -98,10 +98,12 @@ export AMM_HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75
 # Before the tree is built, every clock gate whose registers lie more than 40 um apart in x or in y, the
 # specification's leaf length, gets copies of itself by location (flow/common/clock_gate_split.tcl), so that
 # the tree under each gate is shallow and its clock pin is clocked nearer its registers. On R-13's tree the
-# dispatch load gates' clock pins arrived 405 ps before the constraints' reference register under nine levels
-# of buffers, and their enables missed by 112.5 ps after repair. In a scratch tree on R-13's placement the
-# pass split 69 of 87 gates into 246 (177 copies), and the channel 0 load gate's clock pin arrived 247 ps
-# before the reference, 158 ps later than on R-13's tree (first session of the stage, before repair).
+# dispatch load gates' clock pins were clocked 404.8 ps before the constraints' reference register in the
+# enable's setup check (the gate early, the reference late) under nine levels of buffers, and their enables
+# missed by 112.5 ps after repair. In a scratch tree on R-13's placement the pass split 69 of 87 gates into
+# 246 (177 copies), and the channel 0 load gate's clock pin read 246.9 ps before the reference, 157.9 ps
+# later than on R-13's tree (first session of the stage, before repair). R-14's tree stage then ended with
+# the dispatch enables at -36.1 ps and better (runs/r14_top.rst).
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/clock_gate_split.tcl
 export CLOCK_GATE_SPLIT_SPAN = 40
 # The top's 449 ungated registers are sparse along the spine, and the builder's own clustering left leaf

@@ -4,9 +4,10 @@
 # pin against the other sinks of its parent tree. A gate whose registers are spread far gets a deep tree
 # under it, so its clock pin is clocked early by that depth while its registers are clocked at the common
 # latency, and its enable loses the same time. On the release run's tree (R-13) the four dispatch load gates
-# each clocked 128 registers spread over up to 63 by 130 um through nine levels of BUFx24 under the gate: the
-# gate's clock pin arrived 405 ps before the constraints' reference register, and the enable from the
-# budgeted dispatch ready input missed by up to 112.5 ps after repair. A later clock at the gate would make
+# each clocked 128 registers spread over up to 63 by 130 um through nine levels of BUFx24 under the gate: in
+# the enable's setup check the gate's clock pin was clocked 404.8 ps before the constraints' reference
+# register (the gate at its early arrival, the reference at its late one), and the enable from the budgeted
+# dispatch ready input missed by up to 112.5 ps after repair. A later clock at the gate would make
 # its registers late too, and those are port registers held to the port-skew limit.
 #
 # The specification's leaf limits hold a leaf to about 40 um. This pass gives every clock gate whose
