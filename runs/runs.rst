@@ -44,6 +44,8 @@ D-1    amm_top     grid, sign-off deck  n/a          n/a        n/a     n/a     
 R-12   amm_top     global route         -39.0        -469.4     +0.01   0         n/a   port-skew cap; rails pass
 R-13   amm_slice   GDS, SIGNOFF PASS    +107.7       0          +6.0    0         0     clean checkout; 6,930 um2, 51.86%
 R-13   amm_top     clock tree           -112.4       n/a        -0.6    n/a       n/a   clean checkout; 5,157 hold bufs
+R-14   amm_top     clock tree           -58.2        -1,387.6   -3.9    n/a       n/a   gates split; 2,524 hold bufs
+T-3    amm_top     clock tree, trial    -293.8       n/a        -264.3  n/a       n/a   45 um buffers, no repair
 =====  ==========  ===================  ===========  =========  ======  ========  ====  =========================
 
 Records: `M-1 <m1_protocol_models.rst>`_, `B-1 <b1_latency.rst>`_, `B-2 <b2_reset_gating.rst>`_,
@@ -53,4 +55,5 @@ Records: `M-1 <m1_protocol_models.rst>`_, `B-1 <b1_latency.rst>`_, `B-2 <b2_rese
 `R-5 <r5_top_stopped.rst>`_, `E-1 <e1_slice_eco.rst>`_,
 `R-6 <r6_top.rst>`_, `C-1 <c1_clock_repair.rst>`_, `R-7 <r7_slice.rst>`_, `T-2 <t2_top_trial.rst>`_, `R-8 <r8_top.rst>`_,
 `C-2 <c2_top_tree.rst>`_, `C-3 <c3_clock_repair_graph.rst>`_, `R-9 <r9_top.rst>`_, `R-10 <r10_slice.rst>`_, `R-11 <r11_top.rst>`_, `D-1 <d1_top_grid_drc.rst>`_,
-`R-12 <r12_top.rst>`_, `R-13 <r13_release.rst>`_.
+`R-12 <r12_top.rst>`_, `R-13 <r13_release.rst>`_, `R-14 <r14_top.rst>`_,
+`T-3 and T-4 <t3_top_tree_trials.rst>`_.
