@@ -7,11 +7,12 @@
 # and was clocked 75.8 ps after the mean, against 62.5 ps.
 #
 # For each port register later than CLOCK_GATE_SKEW_PORT_ROOM after the mean, this pass walks up from its
-# leaf driver through the run of buffers that each drive one load, and takes the top buffer of the run out:
-# the buffer below it is moved onto the net above, which saves the removed buffer's delay and gives that
-# net's driver the wire to the next buffer. It repeats while the register is late, the run keeps at least
-# its leaf driver, and the net above reads no worse than CLOCK_SLEW_TARGET at its pins; a step that would
-# break the slew is undone and ends the register's pass. Buffers of the clock-gate skew pass are kept.
+# leaf driver through the run of buffers that each drive one load, and takes one buffer of the run out: the
+# buffer below it is moved onto the net above, which saves the removed buffer's delay and gives that net's
+# driver the wire to the next buffer. It tries the run's buffers from the top down and takes the first whose
+# removal leaves the net above no worse than CLOCK_SLEW_TARGET at its pins, undoing each that would break
+# it. It repeats while the register is late and the run keeps at least its leaf driver. Buffers of the
+# clock-gate skew pass are kept.
 #
 # It runs after the clock-gate skew pass, in the same session, and uses that pass's port-register list and
 # means (flow/common/clock_gate_skew.tcl).
@@ -91,6 +92,7 @@ skew_refresh
 set pull_ports [skew_port_registers]
 set pull_means [skew_means]
 set pull_removed 0
+set pull_leaves [dict create]
 set pull_registers 0
 foreach name [dict keys $pull_ports] {
     set inst [$::pull_block findInst $name]
@@ -109,37 +111,56 @@ foreach name [dict keys $pull_ports] {
     set offset $before
     set steps 0
     set reason "within the room"
+    # Registers on one leaf share its run: the first of them decides for all
+    set leaf [pull_driver [$clock_iterm getNet]]
+    set leaf_name [expr {$leaf eq "" ? "" : [[$leaf getInst] getName]}]
+    if {$leaf_name ne "" && [dict exists $pull_leaves $leaf_name]} {
+        puts [format "port_register_pull: %s %.1f ps after %s's mean, on leaf %s, which %s decided" \
+            $name $before $clock_name $leaf_name [dict get $pull_leaves $leaf_name]]
+        continue
+    }
+    dict set pull_leaves $leaf_name $name
     while {$offset > $pull_room} {
         set run [pull_run $clock_iterm]
         if {[llength $run] < 2} {
             set reason "no buffer left to take out"
             break
         }
-        # Take out the top buffer: the one below it moves onto the net above
-        set top [lindex $run end]
-        set below [lindex $run end-1]
-        set above_net [[pull_buffer_input $top] getNet]
-        set below_input [pull_buffer_input $below]
-        set top_net [$below_input getNet]
-        $below_input disconnect
-        $below_input connect $above_net
-        skew_refresh
-        if {[pull_worst_slew $above_net] > $pull_slew} {
+        # Take out one buffer of the run, the highest whose removal keeps the slew: the buffer below it
+        # moves onto its input net
+        set taken ""
+        set blocked {}
+        for {set k [expr {[llength $run] - 1}]} {$k >= 1} {incr k -1} {
+            set candidate [lindex $run $k]
+            set below_input [pull_buffer_input [lindex $run [expr {$k - 1}]]]
+            set above_net [[pull_buffer_input $candidate] getNet]
+            set candidate_net [$below_input getNet]
             $below_input disconnect
-            $below_input connect $top_net
+            $below_input connect $above_net
             skew_refresh
-            set reason [format "taking out %s would break the clock slew on %s" [$top getName] [$above_net getName]]
+            if {[pull_worst_slew $above_net] <= $pull_slew} {
+                set taken $candidate
+                break
+            }
+            $below_input disconnect
+            $below_input connect $candidate_net
+            skew_refresh
+            lappend blocked [$candidate getName]
+        }
+        if {$taken eq ""} {
+            set reason "taking out any of [join $blocked {, }] would break the clock slew"
             break
         }
-        # The top buffer now drives nothing
-        odb::dbInst_destroy $top
-        if {![llength [$top_net getITerms]] && ![llength [$top_net getBTerms]]} {
-            odb::dbNet_destroy $top_net
+        # The buffer taken out now drives nothing
+        odb::dbInst_destroy $taken
+        if {![llength [$candidate_net getITerms]] && ![llength [$candidate_net getBTerms]]} {
+            odb::dbNet_destroy $candidate_net
         }
         skew_refresh
         incr steps
         incr pull_removed
         set offset [expr {[skew_arrival $clock_pin] - $mean}]
+        set reason "within the room"
     }
     puts [format "port_register_pull: %s %.1f -> %.1f ps after %s's mean, %d buffers taken out (%s)" \
         $name $before $offset $clock_name $steps $reason]
