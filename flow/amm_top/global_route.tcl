@@ -22,3 +22,24 @@ if {[info commands ::amm_stock_detailed_placement] eq ""} {
         uplevel 1 [list ::amm_stock_detailed_placement {*}$args]
     }
 }
+
+# The slew repair of this stage legalizes some of the buffers it adds from inside repair_design, with the
+# placer's stock window of 500 sites and 100 rows (27 um each way), and stops the stage when one of them has
+# no free site that near: on R-14's tree a BUFx6f put at (412.78, 390.96) um, over u_slice7 by the north
+# edge, ended the stage with DPL-0036 (reproduced in a scratch run). When repair_design stops so, the
+# placement is legalized with the wide window above and the repair runs again on the nets still left.
+if {[info commands ::amm_stock_repair_design] eq ""} {
+    rename ::repair_design ::amm_stock_repair_design
+    proc ::repair_design {args} {
+        for {set attempt 1} {1} {incr attempt} {
+            if {![catch {uplevel 1 [list ::amm_stock_repair_design {*}$args]} message options]} {
+                return
+            }
+            if {![string match "*DPL-0036*" $message] || $attempt >= 4} {
+                return -options $options $message
+            }
+            puts "global_route.tcl: repair_design stopped on DPL-0036 (attempt $attempt); legalizing with the wide window and repairing again"
+            ::detailed_placement
+        }
+    }
+}

@@ -23,7 +23,9 @@ the runs named in each row, at the commits that the run records give.
 Each figure names the run that produced it, and each run's record in [runs/](runs/runs.rst) gives its
 commit. Slacks rest on typical-only memory views derated 10%, so they are estimates. The slice of record
 is R-13, which `make` built in a clean checkout (runs/r13_release.rst) and which passed `signoff run
---record` (SIGNOFF PASS); R-13's top, built on its views, has reached global routing. The last routed top is R-11, on R-7's
+--record` (SIGNOFF PASS). R-13's top, built on its views, finished its tree stage, and R-14 built the top
+again from that stage with the clock gates split by location (runs/r14_top.rst); its global route stopped
+in its slew repair (DPL-0036). The last routed top is R-11, on R-7's
 slice views and the locked outline, from R-9's placement with the clock-gate skew pass, routed with no
 router violation. Its third ECO attempt (commit d4ac0ca) and final stage are the top's current database,
 taken through `signoff run --only` in two runs, drc alone and every other check, so it has no sign-off
@@ -164,10 +166,16 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   leaves without vias for 86.4 um (`make check-rails-top` fails R-11). With the rows 1.3 um clear of the
   slices (commit b361f20), R-12's floorplan joins every rail within 10.80 um (`make check-rails-top`
   passes); no top with it has been routed yet;
-* port skew and the clock gates' enables: the skew pass now keeps port registers within 42 ps of the mean
-  (b361f20). In R-12's tree no dispatch output register is over that, but two synchronizer first stages on
-  the west edge sit 89 and 104 ps late in the flow's reading, and the dispatch load gates' enables keep
-  their misses for the repair (R-12's tree stage ended at -41.3 ps on the channel 0 gate's enable);
+* port skew and the clock gates' enables: the skew pass keeps port registers within 42 ps of the mean
+  (b361f20), and since commit 94036e9 every clock gate whose registers lie more than 40 um apart is split
+  by location before the tree. R-14's tree stage ended at setup -58.2 ps on 98 endpoints, with the
+  dispatch load gates' enables at -36.1 ps and better (R-13: -112.4 ps) and hold at -3.9 ps with 2,524
+  buffers (R-13: 5,157). Its worst paths are the completion port 0 entry gates' enables, fed from the
+  north edge through ten buffers, and the request crossbar's spine data from `req_valid`. The west-edge
+  synchronizer first stages stay late: the reset synchronizer at +75.8 ps in R-14's tree, which
+  `flow/common/port_register_pull.tcl` (commit cb4ff2c, after R-14) takes to +19.7 ps on the same
+  database, and in the placement trial T-4 the register port's request synchronizer at +104.1 ps, which
+  it cannot take in without breaking the clock slew (runs/t3_top_tree_trials.rst);
 * the top's flat timing with R-7's slices beneath R-11's third ECO attempt (`make flat-timing-all`, with
   the port budgets from the top's hand-off SDC since commit 2c5369d): setup -34.85 ps at SS from the
   register port into slice 3 (`u_slice3/u_regs.wdata_in[20]`; the top's sign-off reads +0.1 ps at that
@@ -179,13 +187,14 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 Run time: R-11's detailed route took 2 h 59 min at 13 threads, its third ECO attempt 10,892 s (the route
 of 3,556 changed and 1,288 ruled nets: 7,666 violations after the first iteration, none after the fifth),
 its final stage 1,011 s, and its sign-off run without drc 3,036 s at five workers. R-12's tree stage took
-5,814 s (its repair session 1 h 18 min). A whole top run with its ECO and sign-off still does not fit a
+5,814 s (its repair session 1 h 18 min), R-14's 5,553 s (1 h 13 min). A whole top run with its ECO and sign-off still does not fit a
 working session. The slice from a clean checkout took 10,818 s to its views (R-13: 7,352 s to the route, 3,466 s for ECO,
 final and views) and its sign-off run
 1,650 s at four workers.
 
 Release 1.0 has not been made. R-13, the build for it, has its slice built and signed off from a clean
-checkout; its top has finished its tree stage (setup -112.4 ps on the dispatch load gates' enables, 5,157
-hold buffers) and its global route starts again in the next session. Once the top is built, `make signoff SIGNOFF_ARGS=--record` at the
+checkout. Its top was built again from the tree stage as R-14 (setup -58.2 ps, hold -3.9 ps after the
+tree), whose global route stopped in the stage's slew repair; no top with the current flow has been
+routed. Once the top is built, `make signoff SIGNOFF_ARGS=--record` at the
 release commit runs the sign-off of both levels, the hand-off and the project's own checks on it, and the
 README will then name that commit and the block's state.
