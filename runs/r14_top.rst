@@ -101,4 +101,8 @@ cell delays, every ps of unshared clock path costs about 0.16 ps of setup slack.
 Global route
 ------------
 
-The global route stage started at 21:14 UTC.
+The global route stage started at 21:14 UTC and stopped after 38 min with DPL-0036: its slew repair
+(repair_design, 62,000 of 67,372 nets done) legalized a buffer that it had put over ``u_slice7`` with the
+placer's stock window and found no site. Commit 5075f88 recovers from that (T-5 in
+runs/t3_top_tree_trials.rst). R-14 stops at its tree stage; the clone stays at 94036e9, whose tree stage
+results are current.

@@ -46,6 +46,8 @@ R-13   amm_slice   GDS, SIGNOFF PASS    +107.7       0          +6.0    0       
 R-13   amm_top     clock tree           -112.4       n/a        -0.6    n/a       n/a   clean checkout; 5,157 hold bufs
 R-14   amm_top     clock tree           -58.2        -1,387.6   -3.9    n/a       n/a   gates split; 2,524 hold bufs
 T-3    amm_top     clock tree, trial    -293.8       n/a        -264.3  n/a       n/a   45 um buffers, no repair
+T-4    amm_top     clock tree, trial    -46.4        -110.5     -22.0   n/a       n/a   gates timed early in place
+T-5    amm_top     global route, trial  -51.7        n/a        n/a     n/a       n/a   DPL-0036 recovery; stopped
 =====  ==========  ===================  ===========  =========  ======  ========  ====  =========================
 
 Records: `M-1 <m1_protocol_models.rst>`_, `B-1 <b1_latency.rst>`_, `B-2 <b2_reset_gating.rst>`_,
@@ -56,4 +58,4 @@ Records: `M-1 <m1_protocol_models.rst>`_, `B-1 <b1_latency.rst>`_, `B-2 <b2_rese
 `R-6 <r6_top.rst>`_, `C-1 <c1_clock_repair.rst>`_, `R-7 <r7_slice.rst>`_, `T-2 <t2_top_trial.rst>`_, `R-8 <r8_top.rst>`_,
 `C-2 <c2_top_tree.rst>`_, `C-3 <c3_clock_repair_graph.rst>`_, `R-9 <r9_top.rst>`_, `R-10 <r10_slice.rst>`_, `R-11 <r11_top.rst>`_, `D-1 <d1_top_grid_drc.rst>`_,
 `R-12 <r12_top.rst>`_, `R-13 <r13_release.rst>`_, `R-14 <r14_top.rst>`_,
-`T-3 and T-4 <t3_top_tree_trials.rst>`_.
+`T-3 to T-5 <t3_top_tree_trials.rst>`_.

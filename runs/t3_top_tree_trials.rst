@@ -1,6 +1,6 @@
-===================================================
-T-3 and T-4: trials of the top's tree and placement
-===================================================
+================================================================
+T-3 to T-5: trials of the top's tree, placement and global route
+================================================================
 
 Scratch runs on R-13's placement (or its floorplan, for T-4) and R-13's slice views, each in a folder of
 its own under /var/cache, six threads, beside R-14 (runs/r14_top.rst). They judge ideas for the next top
@@ -47,3 +47,46 @@ read its gate 254 ps before the reference. T-4 places again from R-13's floorpla
 (``/var/cache/amm/t4``) with ``set_clock_latency -250`` on the 87 clock gates' clock pins in the global
 placement and placement repair sessions only (scratch hooks ``gate_latency.tcl`` and
 ``place_repair_wrap.tcl``), then runs the tree stage at commit 015876f.
+
+Placement took 2,067 s, the tree stage's first session 1,940 s and its repair session 2,552 s. The
+completion entries and their gates stayed where R-13's placement had them (within 2 um); the clock gates
+were split into 251 (189 copies). Against R-14's tree stage:
+
+==============================================  ==================  ==================
+Reading                                         R-14                T-4
+==============================================  ==================  ==================
+setup before repair                             -309.3 ps, 381      -246.2 ps, 204
+                                                endpoints, TNS      endpoints, TNS
+                                                -29,450 ps          -15,452 ps
+setup after repair (repair's own table)         -57.7 ps, 71 ends,  -44.6 ps, 44 ends,
+                                                TNS -583.7 ps       TNS -110.5 ps
+hold before repair                              -237.2 ps, 2,977    -282.3 ps, 3,043
+                                                endpoints           endpoints
+hold after repair                               -3.9 ps, 2,524      -22.0 ps, 785
+                                                buffers             buffers (RSZ-0066)
+mean register clock arrival                     1,046.3 ps          1,019.2 ps
+port registers after the late-register pass     up to +75.8 ps      up to +104.4 ps
+                                                (pass not in R-14)  (register port's
+                                                                    request synchronizer)
+==============================================  ==================  ==================
+
+Setup after the tree improved (worst -46.4 ps after legalizing, on ``u_dispatch_xbar.dsp_credit[4]`` from
+``dispatch1_ready``), but hold repair stopped at -22.0 ps (worst the request synchronizer's scan input)
+and the request synchronizer's first stage sits 104.4 ps after the mean, which commit 19c93d5's pass could
+not take in. A pass that also moves the branch up the tree above the run took both west-edge
+synchronizers within the room on this database (+104.1 to +17.6 ps and +51.8 to +21.4 ps) in a scratch
+session, but that session was stopped at the session's end before it finished, since each step retimes
+every port register; it is not committed. The gate latency is not yet in the flow.
+
+T-5: R-14's global route with the repair_design recovery
+--------------------------------------------------------
+
+The global route stage on R-14's tree in a scratch folder (``/var/cache/amm/t5``, four threads, a copy of
+ORFS's script that reports the failing cell) stopped as R-14 did and placed the cell: ``wire133578``, a
+BUFx6f at (412.78, 390.96) um, over ``u_slice7`` by the north edge. A second scratch run
+(``/var/cache/amm/t5b``, six threads) with the recovery of commit 5075f88 legalized it with the wide window
+(moved 40.6 um), and repair_design then fixed the 396 slew violations left (232 cells resized, 4 buffers;
+the stage's repair_design took 1,575 s). Its timing repair had reached -51.7 ps (worst the completion port
+0 entry gate's enable, 915 endpoints counted) at iteration 2,113 when it was stopped by its process number
+at the session's end.
+
