@@ -915,6 +915,11 @@ builder balances the copies' clock pins from above, so the gate's clock pin is c
 as its registers and its enable keeps the period. A gate's enable then drives several copies, which
 the timing repair buffers.
 
+Before the tree the clock is ideal, and placement would time a gate's enable against the registers' own
+edge. Global placement and the placement repair at the top therefore time each clock gate's clock pin
+250 ps early, and its output on time (``flow/amm_top/gate_latency.tcl``): on R-14's tree the worst
+enables read their gate's clock pin 254 ps before the port budgets' reference register.
+
 Timing budgets
 --------------
 

@@ -78,6 +78,16 @@ synchronizers within the room on this database (+104.1 to +17.6 ps and +51.8 to 
 session, but that session was stopped at the session's end before it finished, since each step retimes
 every port register; it is not committed. The gate latency is not yet in the flow.
 
+What T-4's hook timed, found afterwards by reading the timer's code and by a probe on T-6's floorplan: the
+timer carries a latency set on a pin to the whole clock network below it (OpenSTA's ``Search.cc``: a
+pin's latency takes precedence over the fan-in's and is passed on to the fanout). T-4 set the latency on
+the gates' clock pins only, so every register below a gate was clocked 250 ps early too, not only the
+enable's check. Its placement therefore saw every gated register 250 ps early against the ports and the 449
+ungated registers, and its figures above do not measure the idea described. The committed hook
+(``flow/amm_top/gate_latency.tcl``) also sets a latency of 0 on each gate's output; on T-6's floorplan the
+probe read the enable's required time of ``gen_ingress[0].u_ingress_port.gen_entry[0].u_entry_gate.u_icg``
+move from 1,150.4 to 900.4 ps and a register below that gate keep its required time of 1,177.3 ps.
+
 T-5: R-14's global route with the repair_design recovery
 --------------------------------------------------------
 

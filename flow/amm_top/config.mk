@@ -81,6 +81,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_RESIZE_TCL = $(AMM_FLOW_DIR)/place_repair.tcl
+# Global placement and the placement repair time each clock gate's enable 250 ps early, where R-14's tree put
+# its worst gates' clock pins against the constraints' reference register (flow/amm_top/gate_latency.tcl
+# says why, and why the gates' registers are left on time).
+export PLACE_GATE_LATENCY = 250
+export PRE_GLOBAL_PLACE_TCL = $(AMM_FLOW_DIR)/gate_latency.tcl
+export PRE_RESIZE_TCL = $(AMM_FLOW_DIR)/gate_latency.tcl
 
 # Clock tree
 # Timing is repaired after the tree in an own hook, which reads the constraints again so that the port

@@ -14,10 +14,20 @@
 # it. It repeats while the register is late and the run keeps at least its leaf driver. Buffers of the
 # clock-gate skew pass are kept.
 #
+# Where the run is spent and the register is still late, the pass takes the branch up the tree: the top
+# buffer of the run (the leaf driver, if the run is that alone) moves from the net of the buffer that drives
+# it onto that buffer's input net, which saves that buffer's delay for the branch. It does so up to
+# PORT_REGISTER_PULL_LEVELS times a register (4 unless set), and undoes a move that breaks CLOCK_SLEW_TARGET
+# on the net it moves to or on the branch's own net, or that clocks any port register below the branch more
+# than the room before the mean. Only the registers below the branch are timed again for that guard, so a
+# move costs one parasitics estimate. On T-4's tree stage the run pass could not take the register port's
+# request synchronizer in from 104.1 ps after the mean; moving its branch up took it to 17.6 ps in a scratch
+# session (without the early guard, other port registers then fell to 83.3 ps before the mean).
+#
 # It runs after the clock-gate skew pass, in the same session, and uses that pass's port-register list and
 # means (flow/common/clock_gate_skew.tcl).
 
-foreach needed {skew_port_registers skew_means skew_register_clock skew_arrival skew_refresh} {
+foreach needed {skew_port_registers skew_means skew_register_clock skew_arrival skew_refresh skew_registers skew_output_net skew_env} {
     if {[info procs $needed] eq ""} {
         error "port_register_pull.tcl: source flow/common/clock_gate_skew.tcl first (no $needed)"
     }
@@ -26,6 +36,10 @@ foreach name {CLOCK_GATE_SKEW_PORT_ROOM CLOCK_SLEW_TARGET} {
     if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
         error "port_register_pull.tcl: $name must be set to a number of ps"
     }
+}
+set pull_levels [skew_env PORT_REGISTER_PULL_LEVELS 4]
+if {![string is integer -strict $pull_levels] || $pull_levels < 0} {
+    error "port_register_pull.tcl: PORT_REGISTER_PULL_LEVELS must be a count, 0 or more"
 }
 set pull_room [sta::time_sta_ui [expr {$::env(CLOCK_GATE_SKEW_PORT_ROOM) * 1e-12}]]
 set pull_slew [sta::time_sta_ui [expr {$::env(CLOCK_SLEW_TARGET) * 1e-12}]]
@@ -88,10 +102,71 @@ proc pull_worst_slew {net} {
     return $worst
 }
 
+# The clock pins of the port registers below a clock buffer
+proc pull_branch_ports {inst ports} {
+    set pins {}
+    foreach register [skew_registers $inst 0] {
+        if {![dict exists $ports [$register getName]]} continue
+        set clock [skew_register_clock $register]
+        if {[llength $clock]} {
+            lappend pins [lindex $clock 1]
+        }
+    }
+    return $pins
+}
+
+# Move the top of the register's run onto the input net of the buffer that drives it. Returns "" when moved,
+# or why not, with the move undone.
+proc pull_branch_up {clock_iterm ports mean room slew} {
+    set run [pull_run $clock_iterm]
+    if {![llength $run]} {
+        return "no plain buffer drives its clock"
+    }
+    set top [lindex $run end]
+    set top_input [pull_buffer_input $top]
+    set from_net [$top_input getNet]
+    set driver [pull_driver $from_net]
+    if {$driver eq ""} {
+        return "the net above [$top getName] has no driver"
+    }
+    set driver_input [pull_buffer_input [$driver getInst]]
+    if {$driver_input eq "" || [$driver_input getNet] eq "NULL"} {
+        return "[$top getName] hangs on [[$driver getInst] getName], not a plain clock buffer"
+    }
+    set to_net [$driver_input getNet]
+    set branch [pull_branch_ports $top $ports]
+    $top_input disconnect
+    $top_input connect $to_net
+    skew_refresh
+    set why ""
+    if {[pull_worst_slew $to_net] > $slew} {
+        set why [format "moving %s onto %s would break the clock slew there (%.1f ps)" [$top getName] \
+            [$to_net getName] [pull_worst_slew $to_net]]
+    } elseif {[pull_worst_slew [skew_output_net $top]] > $slew} {
+        set why [format "moving %s up would break the clock slew below it (%.1f ps)" [$top getName] \
+            [pull_worst_slew [skew_output_net $top]]]
+    } else {
+        foreach pin $branch {
+            set offset [expr {[skew_arrival $pin] - $mean}]
+            if {$offset < -$room} {
+                set why [format "moving %s up would clock %s %.1f ps before the mean" [$top getName] $pin [expr {-$offset}]]
+                break
+            }
+        }
+    }
+    if {$why ne ""} {
+        $top_input disconnect
+        $top_input connect $from_net
+        skew_refresh
+    }
+    return $why
+}
+
 skew_refresh
 set pull_ports [skew_port_registers]
 set pull_means [skew_means]
 set pull_removed 0
+set pull_moved 0
 set pull_leaves [dict create]
 set pull_registers 0
 foreach name [dict keys $pull_ports] {
@@ -162,10 +237,27 @@ foreach name [dict keys $pull_ports] {
         set offset [expr {[skew_arrival $clock_pin] - $mean}]
         set reason "within the room"
     }
-    puts [format "port_register_pull: %s %.1f -> %.1f ps after %s's mean, %d buffers taken out (%s)" \
-        $name $before $offset $clock_name $steps $reason]
+    # The run is spent: take the branch up the tree
+    set levels 0
+    while {$offset > $pull_room && $levels < $pull_levels} {
+        set why [pull_branch_up $clock_iterm $pull_ports $mean $pull_room $pull_slew]
+        if {$why ne ""} {
+            append reason "; $why"
+            break
+        }
+        incr levels
+        incr pull_moved
+        set offset [expr {[skew_arrival $clock_pin] - $mean}]
+    }
+    if {$offset <= $pull_room} {
+        set reason "within the room"
+    } elseif {$levels == $pull_levels && $levels > 0} {
+        append reason "; $levels levels up, the most allowed"
+    }
+    puts [format "port_register_pull: %s %.1f -> %.1f ps after %s's mean, %d buffers taken out, %d levels up (%s)" \
+        $name $before $offset $clock_name $steps $levels $reason]
 }
 set pull_means [skew_means]
 lassign [skew_port_offsets $pull_ports $pull_means] late early count
-puts [format "port_register_pull: %d port registers late, %d buffers taken out; %d port registers %.1f to %.1f ps from their clock's mean" \
-    $pull_registers $pull_removed $count $early $late]
+puts [format "port_register_pull: %d port registers late, %d buffers taken out, %d branches moved up; %d port registers %.1f to %.1f ps from their clock's mean" \
+    $pull_registers $pull_removed $pull_moved $count $early $late]

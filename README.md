@@ -175,7 +175,11 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   synchronizer first stages stay late: the reset synchronizer at +75.8 ps in R-14's tree, which
   `flow/common/port_register_pull.tcl` (commit cb4ff2c, after R-14) takes to +19.7 ps on the same
   database, and in the placement trial T-4 the register port's request synchronizer at +104.1 ps, which
-  it cannot take in without breaking the clock slew (runs/t3_top_tree_trials.rst);
+  taking buffers out of its run cannot take in without breaking the clock slew
+  (runs/t3_top_tree_trials.rst). The pass now also moves a late register's branch up to four levels up
+  the tree, within the clock slew and the port room on the early side. Global placement and the
+  placement repair now time each clock gate's enable 250 ps early (`flow/amm_top/gate_latency.tcl`).
+  R-15 is the first top run with both;
 * the top's flat timing with R-7's slices beneath R-11's third ECO attempt (`make flat-timing-all`, with
   the port budgets from the top's hand-off SDC since commit 2c5369d): setup -34.85 ps at SS from the
   register port into slice 3 (`u_slice3/u_regs.wdata_in[20]`; the top's sign-off reads +0.1 ps at that
