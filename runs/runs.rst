@@ -48,6 +48,7 @@ R-14   amm_top     clock tree           -58.2        -1,387.6   -3.9    n/a     
 T-3    amm_top     clock tree, trial    -293.8       n/a        -264.3  n/a       n/a   45 um buffers, no repair
 T-4    amm_top     clock tree, trial    -46.4        -110.5     -22.0   n/a       n/a   gates timed early in place
 T-5    amm_top     global route, trial  -51.7        n/a        n/a     n/a       n/a   DPL-0036 recovery; stopped
+T-6    amm_top     placement, trial     -17.4 (pl.)  n/a        n/a     n/a       n/a   placed slice views; stopped
 =====  ==========  ===================  ===========  =========  ======  ========  ====  =========================
 
 Records: `M-1 <m1_protocol_models.rst>`_, `B-1 <b1_latency.rst>`_, `B-2 <b2_reset_gating.rst>`_,
@@ -58,4 +59,4 @@ Records: `M-1 <m1_protocol_models.rst>`_, `B-1 <b1_latency.rst>`_, `B-2 <b2_rese
 `R-6 <r6_top.rst>`_, `C-1 <c1_clock_repair.rst>`_, `R-7 <r7_slice.rst>`_, `T-2 <t2_top_trial.rst>`_, `R-8 <r8_top.rst>`_,
 `C-2 <c2_top_tree.rst>`_, `C-3 <c3_clock_repair_graph.rst>`_, `R-9 <r9_top.rst>`_, `R-10 <r10_slice.rst>`_, `R-11 <r11_top.rst>`_, `D-1 <d1_top_grid_drc.rst>`_,
 `R-12 <r12_top.rst>`_, `R-13 <r13_release.rst>`_, `R-14 <r14_top.rst>`_,
-`T-3 to T-5 <t3_top_tree_trials.rst>`_.
+`T-3 to T-6 <t3_top_tree_trials.rst>`_, `R-15 <r15_release.rst>`_.

@@ -1,5 +1,5 @@
 ================================================================
-T-3 to T-5: trials of the top's tree, placement and global route
+T-3 to T-6: trials of the top's tree, placement and global route
 ================================================================
 
 Scratch runs on R-13's placement (or its floorplan, for T-4) and R-13's slice views, each in a folder of
@@ -100,3 +100,25 @@ the stage's repair_design took 1,575 s). Its timing repair had reached -51.7 ps 
 0 entry gate's enable, 915 endpoints counted) at iteration 2,113 when it was stopped by its process number
 at the session's end.
 
+
+T-6: the top on the placed slice's views, stopped
+-------------------------------------------------
+
+A new machine had none of the earlier databases, so the slice was built again from its synthesis (R-15's
+slice, runs/r15_release.rst). T-6 started the top beside it at the working tree of commit f49297c (the
+gate latency in placement and the branch move in the port-register pass), six threads, on the views of
+the slice's placed database (``make slice-views``, ``/var/cache/amm/t6``). Placement took 873 s (global)
+and 455 s (repair and legalization); the placement repair, which times the gates' enables 250 ps early,
+ended at -17.4 ps on ``u_completion_port1.gen_entry[3].u_entry_gate.u_icg/ENA``.
+
+Its tree showed that those views cannot stand in for the routed slice's: the placed slice has no clock
+tree, so its view gives ``core_clk`` a capacitance of 1,465.5 fF and no insertion delay (the global-route
+database's view gives 2.3 fF and 174.4 ps at SS). The clock repair then left the eight slice clock nets at
+1,240.7 ps of slew, and the port registers read -630.8 to +272.9 ps from the mean before the skew pass.
+The port-register pass ran and moved branches (``u_dispatch_xbar.dsp_credit[6]`` from 179.3 to 111.9 ps
+after the mean, two levels up; 10 of the 14 registers it had decided moved at least one level, and 13 moves that would have broken the clock slew were undone), which is
+what this trial was kept running for. It was stopped by its process number during the pass, 1 h 23 min in,
+so that the top could start on the routed slice's views. On the same slice's tree-stage database (4_cts.odb), a
+scratch session of the pass with a port room of 5 ps, a clock slew target of 40 ps and no skew delay
+exercised both undo paths (104 registers decided, every move undone by the slew or the early guard) before
+it was stopped.
