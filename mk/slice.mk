@@ -62,7 +62,14 @@ amm_slice_FINAL_VIEWS = $(amm_slice_WORK)/final_views
 .PHONY: slice-final-views
 slice-final-views: $(amm_slice_FINAL_VIEWS)/amm_slice.lef
 
-$(amm_slice_FINAL_VIEWS)/amm_slice.lef: $(amm_slice_WORK)/stamps/final.done flow/amm_slice/views.tcl
+# The views are written again when the final stage has run or the content of their scripts has changed,
+# never for a file's date alone (a fresh checkout dates every script anew)
+$(amm_slice_WORK)/stamps/final_views.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum flow/amm_slice/views.tcl flow/common/stages.mk > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(amm_slice_FINAL_VIEWS)/amm_slice.lef: $(amm_slice_WORK)/stamps/final.done $(amm_slice_WORK)/stamps/final_views.inputs
 	@for corner in slow typical fast; do \
 	    echo "amm_slice: routed $$corner view"; \
 	    $(ORFS_MAKE) $(amm_slice_ORFS_ARGS) do-view VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(amm_slice_FINAL_VIEWS)) \
