@@ -48,6 +48,8 @@ R-14   amm_top     clock tree           -58.2        -1,387.6   -3.9    n/a     
 T-3    amm_top     clock tree, trial    -293.8       n/a        -264.3  n/a       n/a   45 um buffers, no repair
 T-4    amm_top     clock tree, trial    -46.4        -110.5     -22.0   n/a       n/a   gates timed early in place
 T-5    amm_top     global route, trial  -51.7        n/a        n/a     n/a       n/a   DPL-0036 recovery; stopped
+R-15   amm_slice   GDS, SIGNOFF PASS    +107.7       0          +6.0    0         0     new machine; equals R-13
+R-15   amm_top     clock tree           -26.9        -187.8     -5.5    n/a       n/a   gate latency; 3,472 hold bufs
 T-6    amm_top     placement, trial     -17.4 (pl.)  n/a        n/a     n/a       n/a   placed slice views; stopped
 =====  ==========  ===================  ===========  =========  ======  ========  ====  =========================
 

@@ -179,7 +179,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   (runs/t3_top_tree_trials.rst). The pass now also moves a late register's branch up to four levels up
   the tree, within the clock slew and the port room on the early side. Global placement and the
   placement repair now time each clock gate's enable 250 ps early (`flow/amm_top/gate_latency.tcl`).
-  R-15 is the first top run with both;
+  R-15 is the first top run with both: on the routed slice's views its tree stage ended at setup -26.9 ps
+  (EnTNS -187.8 ps on 31 endpoints, the completion entry gates' enables) and hold -5.5 ps with 3,472
+  buffers, and two dispatch landing registers stay 81 to 84 ps after the mean (runs/r15_release.rst);
 * the top's flat timing with R-7's slices beneath R-11's third ECO attempt (`make flat-timing-all`, with
   the port budgets from the top's hand-off SDC since commit 2c5369d): setup -34.85 ps at SS from the
   register port into slice 3 (`u_slice3/u_regs.wdata_in[20]`; the top's sign-off reads +0.1 ps at that
