@@ -12,9 +12,8 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # Hold test_mode low, which puts both reset synchronizers in the path.
 set_case_analysis 0 [get_ports test_mode]
 
-# Hold the scan enable low, in the flow too. Both sign-off modes hold it constant and the scan inputs are
-# checked without it. Timed at the core period, its paths into the clock gates' test enables were the worst
-# setup misses after the tree and after global routing (run R-3), which no sign-off mode checks.
+# Hold the scan enable low, since it never rises in functional operation. Its paths into the scan muxes and the
+# clock gates' test enables are timed in the shift mode, which leaves it free.
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
