@@ -70,3 +70,20 @@ top-grt: amm_top-grt
 top-route: amm_top-route
 top-final: amm_top-final
 top-report: $(amm_top_REPORT)/placed.txt
+
+# Keep-out and pin sides of a floorplan built from the top's settings alone, then the bad settings of
+# tests/cases/top_floorplan, each of which must fail on its own check
+TOP_FLOORPLAN_CASES = tests/cases/top_floorplan
+.PHONY: top-floorplan-settings
+top-floorplan-settings:
+	$(PYTHON) scripts/check_top_floorplan.py
+	@mkdir -p $(BUILD)/top_floorplan_cases
+	@grep -v '^#' $(TOP_FLOORPLAN_CASES)/cases.txt | while read -r file setting expected; do \
+	    log=$(BUILD)/top_floorplan_cases/$${file%.tcl}.log; \
+	    echo "top-floorplan-settings: $$setting=$$file must fail on '$$expected'"; \
+	    if $(PYTHON) scripts/check_top_floorplan.py --set $$setting=$(TOP_FLOORPLAN_CASES)/$$file > $$log 2>&1; then \
+	        echo "top-floorplan-settings: $$file passed, log $$log"; exit 1; \
+	    fi; \
+	    grep -q "^FAIL $$expected" $$log || { tail -20 $$log; echo "top-floorplan-settings: $$file did not fail on '$$expected'"; exit 1; }; \
+	done
+	@echo "top-floorplan-settings: every bad case failed on its check"

@@ -66,23 +66,23 @@ with open(os.environ["CHECK_JSON"], "w") as handle:
 '''
 
 
-def read_facts(odb_path):
+def read_facts(odb_path, dump=DUMP, environment=None):
     with tempfile.TemporaryDirectory() as folder:
         script = os.path.join(folder, "dump.py")
         result = os.path.join(folder, "facts.json")
         with open(script, "w") as handle:
-            handle.write(DUMP)
-        run = subprocess.run(["openroad", "-python", "-no_init", "-exit", script], capture_output=True, text=True,
-                             env={**os.environ, "CHECK_ODB": odb_path, "CHECK_JSON": result})
+            handle.write(dump)
+        run = subprocess.run(["openroad", "-python", "-no_init", "-threads", "1", "-exit", script], capture_output=True,
+                             text=True, env={**os.environ, **(environment or {}), "CHECK_ODB": odb_path, "CHECK_JSON": result})
         if run.returncode or not os.path.exists(result):
             sys.exit(f"check_floorplan: could not read {odb_path}:\n{run.stdout[-2000:]}{run.stderr[-2000:]}")
         with open(result) as handle:
             return json.load(handle)
 
 
-def read_settings(config, names):
+def read_settings(config, names, overrides=()):
     command = ["make", "--no-print-directory", "-s", "-f", os.path.join(os.environ["FLOW_HOME"], "Makefile"),
-               f"DESIGN_CONFIG={config}"] + [f"print-{name}" for name in names]
+               f"DESIGN_CONFIG={config}", *overrides] + [f"print-{name}" for name in names]
     run = subprocess.run(command, capture_output=True, text=True)
     settings = dict(line.split(":", 1) for line in run.stdout.splitlines() if ":" in line)
     missing = [name for name in names if name not in settings]
