@@ -146,6 +146,14 @@ check-channels:
 check-ir-split:
 	$(OWN_PYTHON) scripts/check_targets.py ir-split $(OWN_SLICE_SIGNOFF)/report.json $(OWN_TOP_SIGNOFF)/report.json
 
+# Keep-out and pin sides of the placed and the routed top, each reported before failing
+.PHONY: check-floorplan-top
+check-floorplan-top:
+	@failed=""; \
+	$(OWN_PYTHON) scripts/check_top_floorplan.py $(OWN_TOP_PLACED) || failed="$$failed placed"; \
+	$(OWN_PYTHON) scripts/check_top_floorplan.py --routed $(OWN_TOP_FINAL) || failed="$$failed final"; \
+	if [ -n "$$failed" ]; then echo "check-floorplan-top: failed on$$failed"; exit 1; fi
+
 # Every followpin rail must reach a strap within twice the level's M5 strap pitch (2.7 um in the slice,
 # 10.8 um at the top), since a rail is joined at each strap it crosses and one crossing missed doubles the span
 check-rails-slice:

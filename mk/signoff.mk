@@ -34,7 +34,7 @@ signoff-top:
 
 # The project's own checks on the routed levels
 own_checks = clock-checks.amm_slice clock-checks.amm_top scan-flush.amm_slice scan-flush.amm_top xcheck \
-    flat-timing-all check-targets
+    flat-timing-all check-targets check-floorplan-top
 .PHONY: signoff-own
 signoff-own:
 	@failed=""; \
