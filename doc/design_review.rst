@@ -129,9 +129,12 @@ covered by flow runs, not by the testbench.
      - R-3: the top's pin script (``flow/amm_top/pins.tcl``) stops the floorplan stage when a bundle does
        not fit the slots of its layers, and in R-3's routed top the 1,040 ingress and dispatch pins stand
        in the two strips on M3 (447), M5 (333) and M7 (260). Routing left four spacing markers at these
-       pins, at the keep-out's edges, and pins placed 1.5 um clear of it have not been routed yet. No check
-       in CI tests the top's pin sides and layers: ``scripts/check_floorplan.py`` tests the slice's pins
-       only.
+       pins, at the keep-out's edges, and pins placed 1.5 um clear of it have not been routed yet.
+       ``scripts/check_top_floorplan.py`` holds every top port to its edge and layers, and the south ports to
+       their strip beside the keep-out, in CI on a floorplan built from the settings
+       (``make top-floorplan-settings``) and in ``make signoff`` on the placed and final top. On R-15's
+       placed top it passes, with the 1,040 ingress and dispatch ports on M3, M5 and M7 outside the
+       keep-out. No routed top has been checked.
    * - R1
      - When one dispatch channel stalls, a later dispatch of a window leaves on another channel ahead of an
        earlier one that waits in its output register.

@@ -99,10 +99,13 @@ This is what continuous integration runs (`.ci/run`). It runs, each as one check
 flow through global placement with its gate checks (unconstrained endpoints, constraints that match nothing,
 macro legality, unconnected supplies); the slice's detailed placement, with the floorplan and scan check,
 `signoff run --early` and the scan shift simulation on it; views of the globally placed slice, the top's
-synthesis on them and `signoff run --early` of the top; and the four-state simulation of the top. The
-checks that do not wait for each other run side by side, in the order that `mk/test.checks` gives. A check
-that fails prints the end of its log, and the checks after it do not run and count as failed. The run
-ends with a table of the checks and their times and a line `N passed, N failed`.
+synthesis on them and `signoff run --early` of the top; and the four-state simulation of the top. The top's
+floorplan check (`make top-floorplan-settings`) builds a scratch floorplan from the top's settings alone and
+holds it to the monitor keep-out (no cell, and no wire or via below M6) and to each port's edge, layers and
+side of the keep-out, then runs the bad settings in `tests/cases/top_floorplan/`, each of which must fail on
+its own check. The checks that do not wait for each other run side by side, in the order that
+`mk/test.checks` gives. A check that fails prints the end of its log, and the checks after it do not run and
+count as failed. The run ends with a table of the checks and their times and a line `N passed, N failed`.
 
 `CI_JOBS` sets the threads that the checks share, all cores by default, so on a shared machine you set it
 lower (`make test CI_JOBS=6`). The flow keeps its own thread counts: eight per stage, and 13 for the top's
@@ -112,7 +115,8 @@ those stages' manifests only.
 `make signoff` builds both levels to GDS from a clean checkout, ECO stages included, runs `signoff` on
 each, builds the hand-off views, then runs the project's own checks (clock-net layers, clock slew per pin,
 scan shift at both levels, the four-state simulation, flat timing per corner and mode on the top's hand-off
-SDC, utilization, channels, SLVT share and the IR split). `SIGNOFF_ARGS=--record` gives both sign-off runs
+SDC, utilization, channels, SLVT share, the IR split, and the top's floorplan check on its placed and final
+databases, `make check-floorplan-top`). `SIGNOFF_ARGS=--record` gives both sign-off runs
 `--record`. It takes hours and runs outside CI. After detailed routing, an ECO stage
 (`flow/common/eco.tcl`) extracts the routed database, reads the constraints on that extraction, repairs
 slew, capacitance, hold and setup on it, and routes the changed nets again (run E-1), with every net that
