@@ -74,7 +74,8 @@
       "+test=min_resets +seed=8",
       "+test=full +seed=9",
       "+test=registers +seed=10",
-      "+test=slices +seed=11"
+      "+test=slices +seed=11",
+      "+test=dispatch_stall +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

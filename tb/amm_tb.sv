@@ -66,6 +66,18 @@ module amm_tb;
   localparam int UNIFORM = 1;
   localparam int ONE_SLICE = 2;
   localparam int BY_PORT = 3;
+  localparam int OTHER_SLICES = 4;
+
+  // dispatch ready modes
+  localparam int READY_LOW = 4;
+
+  // stalled dispatch channel
+  localparam int STALL_WINDOW = 1000;
+  localparam int STALL_LATER = 4;
+
+  // Accept four transfers fewer than the 3000 that three free channels carry in the window, to allow one
+  // bubble across them. A channel left idle for ten cycles still fails.
+  localparam int STALL_LEAST = 2996;
 
   // case operations
   localparam logic [7:0] CASE_REQUEST = 8'h01;
@@ -191,6 +203,7 @@ module amm_tb;
   bit           request_completed [IDS];
   longint       request_accepted [IDS];
   longint       request_sequence [IDS];
+  longint       request_left [IDS];
   int           next_id;
 
   // dispatch words waiting for ready
@@ -263,6 +276,7 @@ module amm_tb;
   longint latency_count [64];
   longint slice_dispatched [SLICES];
   longint slice_taken [SLICES];
+  longint channel_dispatched [CHANNELS];
   longint all_valid_cycles;
 
   // traffic generator
@@ -279,6 +293,8 @@ module amm_tb;
   int     reject_percent;
   int     bad_percent;
   int     atomic_pool;
+  int     stall_slice;
+  longint stall_turn;
   longint spread_count [PORTS];
   longint atomic_count [SLICES];
 
@@ -424,6 +440,7 @@ module amm_tb;
       ready_mode[channel] = 0;
       dispatch_ready[channel] = 0;
       held_valid[channel] = 0;
+      channel_dispatched[channel] = 0;
     end
     for (int link = 0; link < LINKS; link++) begin
       completion_valid[link] = 0;
@@ -475,6 +492,8 @@ module amm_tb;
     reject_percent = 0;
     bad_percent = 0;
     atomic_pool = 0;
+    stall_slice = 0;
+    stall_turn = 0;
   endtask
 
   // everything in flight is lost when the core reset takes hold
@@ -682,6 +701,7 @@ module amm_tb;
             fail($sformatf("two dispatches of window %0d in one cycle", window));
         windows_now[count] = window;
         count++;
+        channel_dispatched[channel]++;
         check_dispatch(channel, dispatch_data[channel]);
         last_activity = cycle;
       end
@@ -776,6 +796,7 @@ module amm_tb;
     if (cycle - request_accepted[id] > latency_max)
       latency_max = cycle - request_accepted[id];
     slice_dispatched[slice]++;
+    request_left[id] = cycle;
     request_state[id] = DISPATCHED;
     request_result[id] = byte'(result);
     request_tag[id] = byte'(tag);
@@ -877,6 +898,7 @@ module amm_tb;
         0: dispatch_ready[channel] <= 1'b1;
         1: dispatch_ready[channel] <= random_below(8) == 0;
         2: dispatch_ready[channel] <= random_below(2) == 0;
+        READY_LOW: dispatch_ready[channel] <= 1'b0;
         default: dispatch_ready[channel] <= random_below(8) != 0;
       endcase
   endtask
@@ -1100,6 +1122,10 @@ module amm_tb;
       end
       ONE_SLICE: slice = one_slice;
       BY_PORT: slice = port + 4 * port_round;
+      OTHER_SLICES: begin
+        slice = (stall_slice + 1 + int'(stall_turn % (SLICES - 1))) % SLICES;
+        stall_turn++;
+      end
       default: slice = random_below(SLICES);
     endcase
     index = random_below(windows_per_slice);
@@ -2182,6 +2208,171 @@ module amm_tb;
       reg_expect(slice_register(slice, SLICE_IGNORED), 600, 32'hFFFF_FFFF, $sformatf("slice %0d ignored completions", slice));
   endtask
 
+  function automatic int stall_request(logic [10:0] window);
+    int id;
+    id = next_id;
+    next_id++;
+    request_data[id] = make_request(window, OP_GET, RANGE_BASE + 48'(64 * random_below(16000)), 8'd0, HANDLER, 16'(id));
+    request_expect[id] = 0;
+    request_completed[id] = 0;
+    return id;
+  endfunction
+
+  function automatic longint others_dispatched();
+    longint total;
+    total = 0;
+    for (int slice = 0; slice < SLICES; slice++)
+      if (slice != stall_slice)
+        total += slice_dispatched[slice];
+    return total;
+  endfunction
+
+  // One channel holds a word of slice S while the other three are free. The words behind it in S wait,
+  // and the other seven slices must keep the three free channels busy in every cycle.
+  task automatic test_dispatch_stall();
+    logic [10:0] window;
+    int          held_id;
+    int          held_channel;
+    int          later [STALL_LATER];
+    longint      start;
+    longint      first;
+    longint      start_others;
+    longint      start_channel [CHANNELS];
+    longint      others;
+    longint      released;
+    bit          done;
+
+    // one window in each slice, every opcode permitted
+    configure_windows(1, -1, 8'hFF);
+    stall_slice = random_below(SLICES);
+    window = {8'd0, 3'(stall_slice)};
+    auto_delay = 0;
+    $display("dispatch_stall: slice %0d holds the stalled word", stall_slice);
+
+    // offer the first get with channel 0 alone ready
+    ready_mode[0] = 0;
+    for (int channel = 1; channel < CHANNELS; channel++)
+      ready_mode[channel] = READY_LOW;
+    core_cycles(2);
+    held_id = stall_request(window);
+    push_request(0, held_id);
+
+    // Lower the ready of the word's channel in the middle of the cycle in which the word appears. The
+    // driver's ready is set at the clock edge and would let the word through at the next one.
+    held_channel = -1;
+    start = cycle;
+    while (held_channel < 0 && cycle - start < 200) begin
+      @(negedge core_clk);
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (dispatch_valid[channel]) begin
+          if (int'(dispatch_data[channel][79:64]) != held_id)
+            fail($sformatf("dispatch %0d offers request %0d, only request %0d was sent", channel,
+                           dispatch_data[channel][79:64], held_id));
+          else if (held_channel < 0)
+            held_channel = channel;
+        end
+    end
+    if (held_channel < 0) begin
+      fail($sformatf("request %0d never reached a dispatch channel", held_id));
+      return;
+    end
+    dispatch_ready[held_channel] = 1'b0;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      ready_mode[channel] = channel == held_channel ? READY_LOW : 0;
+    $display("dispatch_stall: request %0d offered on channel %0d at cycle %0d, channel held from then on", held_id,
+             held_channel, cycle);
+
+    // queue four more gets of S behind the held word
+    for (int number = 0; number < STALL_LATER; number++) begin
+      later[number] = stall_request(window);
+      push_request(0, later[number]);
+    end
+    start = cycle;
+    while (ingress_queue[0].size() != 0 && cycle - start < 200)
+      @(negedge core_clk);
+    if (ingress_queue[0].size() != 0)
+      fail($sformatf("ingress 0 took %0d of the %0d later gets", STALL_LATER - ingress_queue[0].size(), STALL_LATER));
+    core_cycles(2 * LATENCY_LIMIT);
+    $display("dispatch_stall: %0d later gets of slice %0d accepted by cycle %0d", STALL_LATER, stall_slice, cycle);
+
+    // gets on every port to the other seven slices in turn
+    pattern = OTHER_SLICES;
+    stall_turn = 0;
+    windows_per_slice = 1;
+    port_mask = 4'hF;
+    set_mix(0, 100, 0, 0);
+    generate_on = 1;
+    core_cycles(200);
+
+    // count the transfers over the window
+    first = cycle;
+    start_others = others_dispatched();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      start_channel[channel] = channel_dispatched[channel];
+    for (int step = 0; step < 4; step++) begin
+      core_cycles(STALL_WINDOW / 4);
+      $display("dispatch_stall: cycle %0d, %0d dispatches of the other slices in %0d cycles, channels %0d %0d %0d %0d",
+               cycle, others_dispatched() - start_others, cycle - first, channel_dispatched[0] - start_channel[0],
+               channel_dispatched[1] - start_channel[1], channel_dispatched[2] - start_channel[2],
+               channel_dispatched[3] - start_channel[3]);
+    end
+    others = others_dispatched() - start_others;
+    generate_on = 0;
+    $display("dispatch_stall: %0d dispatches of the other slices in %0d cycles, at least %0d required", others,
+             cycle - first, STALL_LEAST);
+    if (others < STALL_LEAST)
+      fail($sformatf("three free channels carried %0d dispatches of the other slices in %0d cycles, below %0d",
+                     others, cycle - first, STALL_LEAST));
+    if (slice_dispatched[stall_slice] != 0)
+      fail($sformatf("slice %0d dispatched %0d words while its first word was held", stall_slice,
+                     slice_dispatched[stall_slice]));
+
+    // let the other slices empty, with S still held
+    start = cycle;
+    while (!(stimulus_empty() && pending == STALL_LATER + 1) && cycle - start < 4000)
+      @(negedge core_clk);
+    core_cycles(QUIET_GAP);
+    if (pending != STALL_LATER + 1) begin
+      fail($sformatf("%0d requests wait with the channel held, expected the %0d of slice %0d", pending,
+                     STALL_LATER + 1, stall_slice));
+      report_waiting();
+    end
+    if (!dispatch_valid[held_channel] || int'(dispatch_data[held_channel][79:64]) != held_id)
+      fail($sformatf("channel %0d no longer offers request %0d", held_channel, held_id));
+
+    // free the held channel and watch the words of S leave
+    released = cycle;
+    dispatch_ready[held_channel] = 1'b1;
+    ready_mode[held_channel] = 0;
+    $display("dispatch_stall: channel %0d ready again at cycle %0d", held_channel, cycle);
+    start = cycle;
+    do begin
+      @(negedge core_clk);
+      done = request_state[held_id] == DISPATCHED;
+      foreach (later[number])
+        done &= request_state[later[number]] == DISPATCHED;
+    end while (!done && cycle - start < 200);
+    if (!done) begin
+      fail($sformatf("the words of slice %0d did not all leave after channel %0d was freed", stall_slice,
+                     held_channel));
+      report_waiting();
+      return;
+    end
+    $display("dispatch_stall: request %0d left at cycle %0d, later gets at %0d %0d %0d %0d", held_id,
+             request_left[held_id], request_left[later[0]], request_left[later[1]], request_left[later[2]],
+             request_left[later[3]]);
+    if (request_left[held_id] != released + 1)
+      fail($sformatf("request %0d left at cycle %0d, not at the first edge with its channel ready (%0d)", held_id,
+                     request_left[held_id], released + 1));
+    if (request_left[later[0]] <= request_left[held_id])
+      fail($sformatf("request %0d of slice %0d left at cycle %0d, not after the held request %0d at %0d", later[0],
+                     stall_slice, request_left[later[0]], held_id, request_left[held_id]));
+    for (int number = 1; number < STALL_LATER; number++)
+      if (request_left[later[number]] <= request_left[later[number - 1]])
+        fail($sformatf("request %0d of slice %0d left at cycle %0d, not after request %0d at %0d", later[number],
+                       stall_slice, request_left[later[number]], later[number - 1], request_left[later[number - 1]]));
+  endtask
+
   // ---------------------------------------------------------------------------
   // main
 
@@ -2210,6 +2401,7 @@ module amm_tb;
       "full": test_full();
       "registers": test_registers();
       "slices": test_case("slices");
+      "dispatch_stall": test_dispatch_stall();
       default: fail({"unknown test ", test_name});
     endcase
     final_checks();
