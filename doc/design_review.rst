@@ -11,6 +11,12 @@ All ten testbench runs (workload, random, one_slice, order, errors, core_reset, 
 full and registers) pass in the bench group of the sign-off run of ``amm_top``. Rows B1, B2 and B4 are
 covered by flow runs, not by the testbench.
 
+The dispatch_stall run holds one dispatch channel with a get of one slice, queues four more gets of that
+slice behind it, and feeds the other seven slices on every ingress port. It requires at least 2,996 of the
+3,000 transfers that the three free channels can carry in 1,000 cycles, and then requires the held word and
+the four later gets to leave in order once the channel is freed. In ``signoff run signoff/amm_top.toml
+--only bench`` on the RTL of commit a1076c3 it counted 2,625 transfers and failed.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 38 8 34 15
@@ -138,7 +144,8 @@ covered by flow runs, not by the testbench.
      - High
      - A slice's next head is loaded into an output register only when that slice's previous word has
        transferred or transfers in the same cycle.
-     - ``+test=order``, ``+test=random`` (per-channel ready stalls)
+     - ``+test=order``, ``+test=random`` (per-channel ready stalls), ``+test=dispatch_stall`` (fails, 2,625
+       of 3,000 transfers)
    * - R2
      - In an ordered window with put A outstanding and put B, get C and get D parked behind it, C leaves on
        B's completion, and then nothing releases D, since a get has no completion.
