@@ -69,7 +69,9 @@ The register-port signals are synchronous to ``reg_clk``. An access is a four-ph
 4. The block lowers ``reg_ack``. You start the next access only after ``reg_ack`` is low.
 
 The acknowledge comes a few ``reg_clk`` cycles after the request, because the access crosses to the core
-and back. It waits while the core is not ready. A reset is the only event that lowers ``reg_ack`` while
+and back. While the core is ready and no reset acts, ``reg_ack`` rises within 5 ``reg_clk`` cycles of the
+first ``reg_clk`` edge at which ``reg_req`` is high, at the rated clocks. It waits while the core is not
+ready. A reset is the only event that lowers ``reg_ack`` while
 ``reg_req`` is still high (see `Resets`_).
 
 Formats
@@ -152,18 +154,18 @@ ignored. The registers and their fields are tabled in the specification, section
 * ERR_COUNT_p counts dropped headers in bits 15:0 and stops at 0xFFFF. Bit 31 is the capture-valid bit.
   A write of any value clears both.
 * ERR_HEADER_LO_p and ERR_HEADER_HI_p hold bits 31:0 and 63:32 of the first dropped header since the last
-  clear. They are meaningful only while the capture-valid bit is set.
+  clear. ERR_HEADER_LO_p and ERR_HEADER_HI_p read 0 while the capture-valid bit is clear.
 * REGION_DATA0 to REGION_DATA3 hold the staging words, entry bits 31:0 to 127:96, and read back what was
   written or loaded.
 * A write of REGION_CMD with bit 8 set writes the staging words to the entry of window ``wdata[7:0]``. A
   write with bit 8 clear loads that entry into the staging words. The command is done before the
   acknowledge. A read returns the last window number in bits 7:0.
 * IGNORED counts ignored completions in 16 bits and stops at 0xFFFF. A write of any value clears it.
-* PARKED reads the park slots in use (0 to 128), ATOMICS the tracker entries in use, and EPOCH the
-  slice's epoch in bits 2:0.
+* PARKED reads the parked requests (0 to 128), and ATOMICS reads the atomics outstanding, each not counting
+  reservations of operations in the pipeline. EPOCH holds the slice's epoch in bits 2:0.
 * Unused bits and unmapped addresses read 0. Writes to them and to read-only registers are ignored.
-* ERR_HEADER, the staging words and REGION_CMD have no reset. They keep their contents across a core
-  reset and are undefined after power-up.
+* The staging words and REGION_CMD have no reset. They keep their contents across a core reset and are
+  undefined after power-up.
 
 Order and resources
 ===================
@@ -231,6 +233,10 @@ A reject and parked requests of its window            A request that fails its m
 A parked request whose entry no longer matches        It leaves as a reject, with its code, in its place in
                                                       the queue, and the next parked request follows
 Two completions for one slice in one cycle            Both act, in a free order
+A clear of ERR_COUNT_p or IGNORED racing the events   The clear acts at one instant between the rise of
+that it counts                                        ``reg_req`` and the rise of ``reg_ack``. Events before
+                                                      it are cleared, events after it are counted, and the
+                                                      first drop after it is captured
 Stale completions                                     Counted in IGNORED, no other effect
 ====================================================  =======================================================
 
@@ -243,11 +249,11 @@ in reset, and these bounds hold at the ports.
 
 Edges are counted from the first edge of the pin's own clock at which the reset pin is low.
 
-* The ingress and completion readies and the dispatch valids are low from the fourth ``core_clk`` edge
-  after ``core_rst_n`` falls, the edge at which the logic behind them enters reset. A request taken before
-  then is discarded by the reset, and a dispatch that transfers before then is an ordinary dispatch of the
-  old epoch.
-* ``reg_ack`` is low from the third ``reg_clk`` edge after ``reg_rst_n`` falls, until the reset ends.
+* The ingress and completion readies and the dispatch valids are low after the fourth ``core_clk`` edge
+  after ``core_rst_n`` falls, the edge at which the logic behind them enters reset, so the last transfer
+  can take place at that edge. A request taken up to that edge is discarded by the reset, and a dispatch
+  that transfers up to that edge is an ordinary dispatch of the old epoch.
+* ``reg_ack`` is low after the third ``reg_clk`` edge after ``reg_rst_n`` falls, until the reset ends.
   After ``core_rst_n`` falls, ``reg_ack`` is low within four ``reg_clk`` cycles.
 
 A word that the block took before its logic entered reset is discarded.
@@ -263,6 +269,9 @@ Core reset alone
 * After the reset the slices clear their tables for at least 256 cycles. The ingress readies, the
   completion readies and ``reg_ack`` stay low until all eight slices are done and the core-ready flag is
   set. A transfer can take place in the first cycle in which a ready is high.
+* Counted from the first ``core_clk`` edge at which ``core_rst_n`` is high, the readies rise at the 263rd
+  edge, or at the 264th when the synchronizer misses the first. For a request that is held high,
+  ``reg_ack`` rises at most 380 ns after ``core_rst_n`` rises (38 ``reg_clk`` cycles at the rated clocks).
 * A register access in flight loses its acknowledge until the core is ready. If ``reg_req`` is still
   high then, the access is made again and acknowledged. A repeated write of ERR_COUNT_p or IGNORED clears
   it again, and other repeated writes have no further effect.
@@ -314,7 +323,8 @@ every input and output is registered right at the slice's port.
 Port                   Direction  Width  Use
 =====================  =========  =====  ==============================================================
 ``core_clk``           in         1      Core clock
-``core_rst_n``         in         1      Synchronous reset from the top, active low
+``core_rst_n``         in         1      Synchronous reset from the top, active low, low for at least
+                                         7 cycles
 ``req_valid``          in         1      Request word offered, with one credit spent
 ``req_data``           in         128    Request word
 ``req_credit``         out        1      One pulse for each request that leaves the request FIFO

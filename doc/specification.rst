@@ -407,8 +407,8 @@ Address                 Name           Access  Content
 ======================  =============  ======  ====================================================
 
 Other top addresses read 0, and writes to them and to read-only registers are ignored. A core reset
-clears ERR_COUNT_p. ERR_HEADER_LO and ERR_HEADER_HI have no reset and are meaningful while the
-capture-valid bit is set.
+clears ERR_COUNT_p. ERR_HEADER_LO and ERR_HEADER_HI have no reset. ERR_HEADER_LO_p and ERR_HEADER_HI_p
+read 0 while the capture-valid bit is clear.
 
 Slice registers
 ---------------
@@ -429,8 +429,10 @@ Register  Name            Access  Content
                                   them. The command is done before the acknowledge. Read: the
                                   last window in bits 7:0
 0x05      IGNORED         RW      Ignored completions, 16 bits, saturating. A write clears it
-0x06      PARKED          RO      Park slots in use, 0 to 128
-0x07      ATOMICS         RO      Tracker entries in use
+0x06      PARKED          RO      Parked requests, 0 to 128, not counting reservations of
+                                  operations in the pipeline
+0x07      ATOMICS         RO      Atomics outstanding, not counting reservations of operations
+                                  in the pipeline
 0x08      EPOCH           RO      Current epoch in bits 2:0
 ========  ==============  ======  ===============================================================
 
@@ -537,9 +539,9 @@ Order  Operation             Condition
 When completions went first, the workload run measured 13 cycles of latency against the 12 allowed,
 because each completion took the issue slot of a request. With this order every request of the workload
 run took 10 cycles. A completion still waits for at most two open slots, and goes first at once when
-the slice holds two completions, so the completion ports are not held. A probe that has waited 3 cycles
-goes ahead of requests, so that a steady stream of requests cannot hold back the wake of a parked
-atomic.
+the slice holds two completions. A completion ready can still fall for a cycle when completions for one
+slice bunch. A probe that has waited 3 cycles goes ahead of requests, so that a steady stream of requests
+cannot hold back the wake of a parked atomic.
 
 P2 loop budget
 --------------
@@ -652,8 +654,8 @@ Completion to slice    2        4 cycles    Spine register, slice input register
 
 The request loop has two credits of margin. The landing loop has none, so any register added to it needs
 a fifth landing entry. In the landing loop the slice takes two cycles (its output register and the input
-register of the returned credit), and a returned credit can be spent in the cycle after it reaches the
-slice's port.
+register of the returned credit), and a ``dsp_credit`` pulse that the slice samples at an edge lets
+``dsp_valid`` rise at the next edge.
 
 The completion loop lets a slice take at most half a completion a cycle, twice the quarter that it
 carries at the rated load. Each completion port holds four completions, and any of them whose slice
@@ -705,16 +707,24 @@ dispatch ready high.
 ==========  ===========================================================  ==================================
 Run         Traffic                                                      Measured
 ==========  ===========================================================  ==================================
-workload    Four ports, four different slices a cycle, a mix of opcodes  4,000 requests per 1,000 cycles.
-            with their completions                                       Every request took 10 cycles
+workload    Four ports, four different slices a cycle, each slice a      4,000 requests per 1,000 cycles.
+            request every other cycle, a mix of opcodes with their       Every request took 10 cycles
+            completions
 random      Uniformly random windows                                     3,520 requests per 1,000 cycles
 one_slice   One request a cycle into each slice in turn, gets, right     1,000 requests per 1,000 cycles,
             after a wake (the figure is the lowest of the eight slices)  lowest of the eight slices
 one_slice   One put a cycle into one slice, with its completions         666.7 requests per 1,000 cycles
 ==========  ===========================================================  ==================================
 
-The one-slice figures are taken over 600 cycles. With puts, a completion that has waited two cycles
-takes the issue slot (see `Issue order`_), so the slice issues two requests and then one completion.
+Traffic that gives a slice two requests in consecutive cycles and then none for two, with completions
+returning, lets waiting completions take issue slots ahead of requests. The workload run with its
+requests paired in this way (seed 1) measured 10 to 12 cycles: 2,144 requests took 10 cycles, 5,976 took
+11 and 1,332 took 12.
+
+The one-slice figures are taken over 600 cycles. The run after a wake starts its measurement once the
+atomics that the wake released have left. Each window that a wake releases takes two issue slots of its
+slice, a probe and a release. With puts, a completion that has waited two cycles takes the issue slot (see
+`Issue order`_), so the slice issues two requests and then one completion.
 
 Clocks and test
 ===============
