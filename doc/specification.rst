@@ -630,7 +630,11 @@ the rest.
 The four dispatch channels are equivalent, and a dispatch can leave on any of them. To keep each
 window's order when one channel stalls, a slice's next head is loaded into an output register only when
 that slice's previous word has transferred or transfers in the same cycle. A word that waits on a
-stalled channel therefore holds back only the later words of its slice.
+stalled channel therefore holds back only the later words of its slice. A slice whose word has waited a
+cycle on a stalled channel is left out of the choice of heads until that word transfers, so the ready
+channels carry the other slices' words. Because the stall is taken from the cycle before, the slice can
+still be given a ready channel in the first two cycles of a stall, which then carries nothing, and its next
+head loads one cycle late after the stall ends.
 
 Credit loops
 ------------

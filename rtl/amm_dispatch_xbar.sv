@@ -23,6 +23,10 @@ module amm_dispatch_xbar (
   logic [7:0]   nonempty_next;
   logic [7:0]   backlog_next;
   logic [7:0]   single_next;
+  logic [3:0]   stalled;
+  logic [7:0]   stalled_slice;
+  logic [7:0]   open_next;
+  logic [7:0]   open_backlog;
 
   logic [7:0]   start_above;
   logic [7:0]   start_above_next;
@@ -138,9 +142,31 @@ module amm_dispatch_xbar (
       start_above <= start_above_next;
   end
 
-  // Rank each slice by the slices ahead of it, backlogged ones first, and keep ranks 0 to 3
-  assign single_next = nonempty_next & ~backlog_next;
-  assign backlog_total = count_ones(backlog_next);
+  // Leave a slice out of the ranking while its word waits on a stalled channel, since its next word cannot load
+  // then. Take the stall from the cycle before, because the ready inputs arrive 500 ps into the cycle and the
+  // ranking is too deep to follow them. A stall is therefore seen one cycle late at its start and at its end.
+  for (genvar channel = 0; channel < 4; channel++) begin : gen_stalled
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        stalled[channel] <= 1'b0;
+      else
+        stalled[channel] <= dispatch_valid[channel] & !dispatch_ready[channel];
+    end
+  end
+
+  always_comb begin
+    stalled_slice = 8'd0;
+    for (int channel = 0; channel < 4; channel++) begin
+      stalled_slice = stalled_slice | (owner[channel] & {8{dispatch_valid[channel] & stalled[channel]}});
+    end
+  end
+
+  assign open_next = nonempty_next & ~stalled_slice;
+  assign open_backlog = backlog_next & ~stalled_slice;
+
+  // Rank each open slice by the open slices ahead of it, backlogged ones first, and keep ranks 0 to 3
+  assign single_next = open_next & ~open_backlog;
+  assign backlog_total = count_ones(open_backlog);
 
   always_comb begin
     for (int slice = 0; slice < 8; slice++) begin
@@ -151,17 +177,17 @@ module amm_dispatch_xbar (
         else
           ahead[other] = !start_above_next[slice] & start_above_next[other];
       end
-      if (backlog_next[slice])
-        rank[slice] = count_ones(backlog_next & ahead);
+      if (open_backlog[slice])
+        rank[slice] = count_ones(open_backlog & ahead);
       else
         rank[slice] = add_counts(backlog_total, count_ones(single_next & ahead));
     end
     for (int k = 0; k < 4; k++) begin
       for (int slice = 0; slice < 8; slice++) begin
         if (k == 0)
-          rank_select[k][slice] = nonempty_next[slice] & !rank[slice][0];
+          rank_select[k][slice] = open_next[slice] & !rank[slice][0];
         else
-          rank_select[k][slice] = nonempty_next[slice] & rank[slice][k - 1] & !rank[slice][k];
+          rank_select[k][slice] = open_next[slice] & rank[slice][k - 1] & !rank[slice][k];
       end
     end
   end
