@@ -101,7 +101,10 @@ ci-slice-views:
 	done; \
 	for corner in slow typical fast; do \
 	    echo "amm_slice: $$corner view, log $(CI_SLICE_VIEWS)/$$corner.log"; \
-	    test -s $(CI_SLICE_VIEWS)/amm_slice_$$corner.lib || { tail -20 $(CI_SLICE_VIEWS)/$$corner.log; status=1; }; \
+	    test -s $(CI_SLICE_VIEWS)/raw/amm_slice_$$corner.lib || { tail -20 $(CI_SLICE_VIEWS)/$$corner.log; status=1; continue; }; \
+	    $(PYTHON) scripts/liberty_margins.py --model $(CI_SLICE_VIEWS)/raw/amm_slice_$$corner.lib \
+	        --margins $(CI_SLICE_VIEWS)/raw/amm_slice_$$corner.margins.tsv \
+	        --output $(CI_SLICE_VIEWS)/amm_slice_$$corner.lib || status=1; \
 	done; \
 	test -s $(CI_SLICE_VIEWS)/amm_slice.lef || { echo "ci-slice-views: no abstract written"; status=1; }; \
 	exit $$status

@@ -46,7 +46,8 @@ slice-timing: amm_slice-place
 slice-early: amm_slice-place
 	signoff run signoff/amm_slice.toml --early $(amm_slice_RESULTS)/3_place.odb
 
-# Abstract and timing views of the placed slice for the top, one corner per session
+# Abstract and timing views of the placed slice for the top, one corner per session, each with the derate
+# margins of its inputs added to its setup and hold tables
 amm_slice_VIEWS = $(amm_slice_WORK)/views
 .PHONY: slice-views
 slice-views: amm_slice-place
@@ -55,6 +56,9 @@ slice-views: amm_slice-place
 	    $(ORFS_MAKE) $(amm_slice_ORFS_ARGS) do-view VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(amm_slice_VIEWS)) \
 	        VIEW_SCRIPT=flow/amm_slice/views.tcl > $(amm_slice_WORK)/view_$$corner.log 2>&1 \
 	        || { tail -20 $(amm_slice_WORK)/view_$$corner.log; exit 1; }; \
+	    $(PYTHON) scripts/liberty_margins.py --model $(amm_slice_VIEWS)/raw/amm_slice_$$corner.lib \
+	        --margins $(amm_slice_VIEWS)/raw/amm_slice_$$corner.margins.tsv \
+	        --output $(amm_slice_VIEWS)/amm_slice_$$corner.lib || exit 1; \
 	done
 
 # The same views of the routed slice, on its extracted parasitics, which the top is built on for sign-off
@@ -66,7 +70,7 @@ slice-final-views: $(amm_slice_FINAL_VIEWS)/amm_slice.lef
 # never for a file's date alone (a fresh checkout dates every script anew)
 $(amm_slice_WORK)/stamps/final_views.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum flow/amm_slice/views.tcl flow/common/stages.mk > $@.new
+	@sha256sum flow/amm_slice/views.tcl flow/common/view_margins.tcl scripts/liberty_margins.py flow/common/stages.mk > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(amm_slice_FINAL_VIEWS)/amm_slice.lef: $(amm_slice_WORK)/stamps/final.done $(amm_slice_WORK)/stamps/final_views.inputs
@@ -76,6 +80,9 @@ $(amm_slice_FINAL_VIEWS)/amm_slice.lef: $(amm_slice_WORK)/stamps/final.done $(am
 	        VIEW_ODB=$(amm_slice_RESULTS)/6_final.odb VIEW_SPEF=$(amm_slice_RESULTS)/6_final.spef \
 	        VIEW_SCRIPT=flow/amm_slice/views.tcl > $(amm_slice_WORK)/final_view_$$corner.log 2>&1 \
 	        || { tail -20 $(amm_slice_WORK)/final_view_$$corner.log; exit 1; }; \
+	    $(PYTHON) scripts/liberty_margins.py --model $(amm_slice_FINAL_VIEWS)/raw/amm_slice_$$corner.lib \
+	        --margins $(amm_slice_FINAL_VIEWS)/raw/amm_slice_$$corner.margins.tsv \
+	        --output $(amm_slice_FINAL_VIEWS)/amm_slice_$$corner.lib || exit 1; \
 	done
 	@cp $(amm_slice_RESULTS)/6_final.gds $(amm_slice_FINAL_VIEWS)/amm_slice.gds
 

@@ -6,7 +6,11 @@
 source flow/common/session.tcl
 set corner $::env(VIEW_CORNER)
 set ::env(SIGNOFF_ROLE) $corner
-set ::env(SIGNOFF_MODE) func
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+if {$mode ni {func shift}} {
+    error "views.tcl: unknown mode $mode"
+}
+set ::env(SIGNOFF_MODE) $mode
 set ::env(AMM_NO_DRIVING_CELL) 1
 foreach lib $::env(VIEW_LIB_FILES) {
     read_liberty $lib
@@ -26,14 +30,20 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 
-# Count the clock's source latency out of the model
+# Count the clock's source latency out of the model. The model goes to raw/, and make adds the derate margins
+# to it from there (scripts/liberty_margins.py).
 set_clock_latency -source 0 [all_clocks]
-file mkdir $::env(VIEW_DIR)
-write_timing_model -library_name amm_slice_$corner $::env(VIEW_DIR)/amm_slice_$corner.lib
-puts "views: wrote $::env(VIEW_DIR)/amm_slice_$corner.lib"
+set view [expr {$mode eq "func" ? "amm_slice_$corner" : "amm_slice_${mode}_$corner"}]
+file mkdir $::env(VIEW_DIR)/raw
+write_timing_model -library_name $view $::env(VIEW_DIR)/raw/$view.lib
+puts "views: wrote $::env(VIEW_DIR)/raw/$view.lib"
 
-# Write the abstract once, from the slow session
-if {$corner eq "slow"} {
+# Write the abstract once, from the functional slow session
+if {$corner eq "slow" && $mode eq "func"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/amm_slice.lef
     puts "views: wrote $::env(VIEW_DIR)/amm_slice.lef"
 }
+
+# Measure the derate margins of the inputs last, since it changes the constraints
+set margins_output $::env(VIEW_DIR)/raw/$view.margins.tsv
+source flow/common/view_margins.tcl
