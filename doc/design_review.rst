@@ -7,15 +7,15 @@ severity, the fix or the reason for none, and the testbench run (``+test=NAME``)
 Rows M1 and T1 were found later, by the protocol model and by the workload run, and rows C1 to C3 by the
 flow runs of the closure work.
 
-All ten testbench runs (workload, random, one_slice, order, errors, core_reset, reg_reset, min_resets,
-full and registers) pass in the bench group of the sign-off run of ``amm_top``. Rows B1, B2 and B4 are
-covered by flow runs, not by the testbench.
+All twelve testbench runs (workload, random, one_slice, order, errors, core_reset, reg_reset, min_resets,
+full, registers, slices and dispatch_stall) pass in the bench group of the sign-off run of ``amm_top``
+(``signoff run signoff/amm_top.toml --only bench`` at commit a1305d4). Rows B1, B2 and B4 are covered by
+flow runs, not by the testbench.
 
 The dispatch_stall run holds one dispatch channel with a get of one slice, queues four more gets of that
 slice behind it, and feeds the other seven slices on every ingress port. It requires at least 2,996 of the
 3,000 transfers that the three free channels can carry in 1,000 cycles, and then requires the held word and
-the four later gets to leave in order once the channel is freed. In ``signoff run signoff/amm_top.toml
---only bench`` on the RTL of commit a1076c3 it counted 2,625 transfers and failed.
+the four later gets to leave in order once the channel is freed. It counts 3,000 transfers.
 
 .. list-table::
    :header-rows: 1
@@ -147,8 +147,7 @@ the four later gets to leave in order once the channel is freed. In ``signoff ru
      - High
      - A slice's next head is loaded into an output register only when that slice's previous word has
        transferred or transfers in the same cycle.
-     - ``+test=order``, ``+test=random`` (per-channel ready stalls), ``+test=dispatch_stall`` (fails, 2,625
-       of 3,000 transfers)
+     - ``+test=order``, ``+test=random`` (per-channel ready stalls), ``+test=dispatch_stall``
    * - R2
      - In an ordered window with put A outstanding and put B, get C and get D parked behind it, C leaves on
        B's completion, and then nothing releases D, since a get has no completion.
