@@ -64,6 +64,7 @@ report, a review or a failing test. Changes since the freeze:
 | commit | change | reason |
 |---|---|---|
 | 78c3721 | the window-state assertion is armed once a reset has been seen | the top's gate-level simulation stopped at 1 ns in all 22 runs on power-up register contents (R-3 sign-off run); the synthesized slice netlist is unchanged apart from source-line attributes |
+| 70c58c6 | the dispatch crossbar leaves a slice whose word waits on a stalled channel out of the choice of heads, from a registered stall of the cycle before | a failing case against the specification's rule on stalled channels: with one channel held, the other slices got 2,625 of 3,000 dispatches in 1,000 cycles; the `dispatch_stall` run now counts 3,000 |
 
 The slices of record (R-7, and now R-13) are routed on the specification's 53% outline of 100.872 x
 135 um (core 99.792 x 133.92 um), which the locked limits hold as a die area. The top on that slice is
