@@ -85,7 +85,8 @@ $(CI_RESULTS)/%.pass:
 	    exit 1; \
 	fi
 
-# Views of the globally placed slice, one corner per session and all three side by side
+# Functional views of the globally placed slice, one corner per session and all three side by side. Nothing in
+# the landing checks reads the shift-mode views, so they are not written here.
 .PHONY: ci-slice-views
 ci-slice-views:
 	@rm -rf $(CI_SLICE_VIEWS)

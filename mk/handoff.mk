@@ -11,14 +11,24 @@ handoff_libs.fast = $(FAST_LIB_FILES)
 # typical view in its place.
 handoff_libs.typical = $(TC_NLDM_LIB_FILES) $(subst _slow.lib,_typical.lib,$(ADDITIONAL_LIBS))
 
+# The top's shift mode times its slices by their shift-mode views, which have the checks on scan_en, in its
+# model, its constraints' figures and their check alike
+handoff_libs.shift.slow = $(subst /amm_slice_slow.lib,/shift/amm_slice_slow.lib,$(handoff_libs.slow))
+handoff_libs.shift.typical = $(subst /amm_slice_typical.lib,/shift/amm_slice_typical.lib,$(handoff_libs.typical))
+handoff_libs.shift.fast = $(subst /amm_slice_fast.lib,/shift/amm_slice_fast.lib,$(handoff_libs.fast))
+handoff_libs.func.slow = $(handoff_libs.slow)
+handoff_libs.func.typical = $(handoff_libs.typical)
+handoff_libs.func.fast = $(handoff_libs.fast)
+
 HANDOFF_TOOL ?= openroad
+HANDOFF_MODE ?= func
 export HANDOFF_LEVEL HANDOFF_MODE HANDOFF_CORNER HANDOFF_ODB HANDOFF_SPEF HANDOFF_SDC HANDOFF_DIR HANDOFF_OUTPUT \
-    HANDOFF_FIGURES HANDOFF_NETLIST HANDOFF_CHECK_SDC
+    HANDOFF_FIGURES HANDOFF_NETLIST HANDOFF_CHECK_SDC HANDOFF_MARGINS
 
 .PHONY: do-handoff
 do-handoff:
-	HANDOFF_LIBS="$(handoff_libs.$(HANDOFF_CORNER))" $(HANDOFF_TOOL) -threads $(NUM_CORES) -no_init -no_splash \
-	    -exit $(HANDOFF_SCRIPT)
+	HANDOFF_LIBS="$(handoff_libs.$(HANDOFF_MODE).$(HANDOFF_CORNER))" $(HANDOFF_TOOL) -threads $(NUM_CORES) -no_init \
+	    -no_splash -exit $(HANDOFF_SCRIPT)
 
 else
 
@@ -64,6 +74,7 @@ handoff-top-final: $(if $(call handoff_given,HANDOFF_SLICE_DIR),,handoff-slice-f
 handoff_files = $(foreach level,$(HANDOFF_LEVELS), \
     $(addprefix $(HANDOFF)/$(level)/$(level),.gds .lef .v .lvs.v .spef) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib \
+        $(HANDOFF)/$(level)/$(level)_shift_$(corner).lib \
         $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level).$(mode).$(corner).sdc)))
 handoff_checks = $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/checks/$(level).$(mode).$(corner).pass)))
@@ -94,13 +105,27 @@ $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).lvs.v $(HAN
 	$$(call handoff_step,$(1),layout,do-handoff HANDOFF_SCRIPT=flow/common/handoff_layout.tcl \
 	    HANDOFF_LEVEL=$(1) HANDOFF_ODB=$(abspath $(handoff_source.$(1)))/6_final.odb HANDOFF_DIR=$(abspath $(HANDOFF)/$(1)))
 
-# Timing model of a corner
+# Timing model of a corner in each mode, written to raw/ and then given the derate margins of its inputs
 $(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/$(1).spef flow/common/handoff_model.tcl $(handoff_scripts) \
-    $(handoff_sdc.$(1).func)
+    $(handoff_sdc.$(1).func) flow/common/view_margins.tcl scripts/liberty_margins.py
+	@mkdir -p $(HANDOFF)/raw
 	$$(call handoff_step,$(1),model_$$*,do-handoff HANDOFF_SCRIPT=flow/common/handoff_model.tcl \
-	    HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$$* HANDOFF_ODB=$(abspath $(handoff_source.$(1)))/6_final.odb \
+	    HANDOFF_LEVEL=$(1) HANDOFF_MODE=func HANDOFF_CORNER=$$* HANDOFF_ODB=$(abspath $(handoff_source.$(1)))/6_final.odb \
 	    HANDOFF_SPEF=$(abspath $(HANDOFF)/$(1)/$(1).spef) HANDOFF_SDC="$(handoff_sdc.$(1).func)" \
-	    HANDOFF_OUTPUT=$$(abspath $$@))
+	    HANDOFF_OUTPUT=$(abspath $(HANDOFF))/raw/$(1)_$$*.lib HANDOFF_MARGINS=$(abspath $(HANDOFF))/raw/$(1)_$$*.margins.tsv)
+	$$(PYTHON) scripts/liberty_margins.py --model $(HANDOFF)/raw/$(1)_$$*.lib \
+	    --margins $(HANDOFF)/raw/$(1)_$$*.margins.tsv --output $$@
+
+$(HANDOFF)/$(1)/$(1)_shift_%.lib: $(HANDOFF)/$(1)/$(1).spef flow/common/handoff_model.tcl $(handoff_scripts) \
+    $(handoff_sdc.$(1).shift) flow/common/view_margins.tcl scripts/liberty_margins.py
+	@mkdir -p $(HANDOFF)/raw
+	$$(call handoff_step,$(1),model_shift_$$*,do-handoff HANDOFF_SCRIPT=flow/common/handoff_model.tcl \
+	    HANDOFF_LEVEL=$(1) HANDOFF_MODE=shift HANDOFF_CORNER=$$* HANDOFF_ODB=$(abspath $(handoff_source.$(1)))/6_final.odb \
+	    HANDOFF_SPEF=$(abspath $(HANDOFF)/$(1)/$(1).spef) HANDOFF_SDC="$(handoff_sdc.$(1).shift)" \
+	    HANDOFF_OUTPUT=$(abspath $(HANDOFF))/raw/$(1)_shift_$$*.lib \
+	    HANDOFF_MARGINS=$(abspath $(HANDOFF))/raw/$(1)_shift_$$*.margins.tsv)
+	$$(PYTHON) scripts/liberty_margins.py --model $(HANDOFF)/raw/$(1)_shift_$$*.lib \
+	    --margins $(HANDOFF)/raw/$(1)_shift_$$*.margins.tsv --output $$@
 
 # Constraints of a mode and corner (stem MODE.CORNER), with the figures that the original constraints give
 $(HANDOFF)/$(1)/$(1).%.sdc: $(HANDOFF)/$(1)/$(1).spef flow/common/handoff_sdc.tcl $(handoff_scripts) \
@@ -118,7 +143,8 @@ $(HANDOFF)/checks/$(1).%.pass: $(HANDOFF)/$(1)/$(1).%.sdc $(HANDOFF)/$(1)/$(1).v
     flow/common/handoff_figures.tcl
 	@mkdir -p $$(@D)
 	$$(call handoff_step,$(1),check_$$*,do-handoff HANDOFF_SCRIPT=flow/common/handoff_check.tcl HANDOFF_TOOL=sta \
-	    HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$$(subst .,,$$(suffix $$*)) HANDOFF_CHECK_SDC=$$(abspath $$<) \
+	    HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$(basename $$*) HANDOFF_CORNER=$$(subst .,,$$(suffix $$*)) \
+	    HANDOFF_CHECK_SDC=$$(abspath $$<) \
 	    HANDOFF_NETLIST=$(abspath $(HANDOFF)/$(1)/$(1).v) HANDOFF_SPEF=$(abspath $(HANDOFF)/$(1)/$(1).spef) \
 	    HANDOFF_FIGURES=$(abspath $(HANDOFF))/figures/$(1).$$*.txt)
 	@grep -h "handoff check: PASS" $(HANDOFF)/logs/$(1).check_$$*.log > $$@ \
@@ -135,7 +161,7 @@ handoff-check:
 	@test -s $(HANDOFF)/figures/$(LEVEL).$(MODE).$(CORNER).txt \
 	    || { echo "handoff-check: no figures for $(LEVEL) $(MODE) $(CORNER); run make handoff first"; exit 1; }
 	$(call handoff_step,$(LEVEL),check_own,do-handoff HANDOFF_SCRIPT=flow/common/handoff_check.tcl HANDOFF_TOOL=sta \
-	    HANDOFF_LEVEL=$(LEVEL) HANDOFF_CORNER=$(CORNER) HANDOFF_CHECK_SDC=$(abspath $(SDC)) \
+	    HANDOFF_LEVEL=$(LEVEL) HANDOFF_MODE=$(MODE) HANDOFF_CORNER=$(CORNER) HANDOFF_CHECK_SDC=$(abspath $(SDC)) \
 	    HANDOFF_NETLIST=$(abspath $(HANDOFF)/$(LEVEL)/$(LEVEL).v) HANDOFF_SPEF=$(abspath $(HANDOFF)/$(LEVEL)/$(LEVEL).spef) \
 	    HANDOFF_FIGURES=$(abspath $(HANDOFF))/figures/$(LEVEL).$(MODE).$(CORNER).txt)
 	@grep -h "handoff check: PASS" $(HANDOFF)/logs/$(LEVEL).check_own.log

@@ -60,11 +60,20 @@ slice-views: amm_slice-place
 	        --margins $(amm_slice_VIEWS)/raw/amm_slice_$$corner.margins.tsv \
 	        --output $(amm_slice_VIEWS)/amm_slice_$$corner.lib || exit 1; \
 	done
+	@for corner in slow typical fast; do \
+	    echo "amm_slice: shift $$corner view"; \
+	    $(ORFS_MAKE) $(amm_slice_ORFS_ARGS) do-view VIEW_MODE=shift VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(amm_slice_VIEWS)) \
+	        VIEW_SCRIPT=flow/amm_slice/views.tcl > $(amm_slice_WORK)/view_shift_$$corner.log 2>&1 \
+	        || { tail -20 $(amm_slice_WORK)/view_shift_$$corner.log; exit 1; }; \
+	    $(PYTHON) scripts/liberty_margins.py --model $(amm_slice_VIEWS)/shift/raw/amm_slice_$$corner.lib \
+	        --margins $(amm_slice_VIEWS)/shift/raw/amm_slice_$$corner.margins.tsv \
+	        --output $(amm_slice_VIEWS)/shift/amm_slice_$$corner.lib || exit 1; \
+	done
 
 # The same views of the routed slice, on its extracted parasitics, which the top is built on for sign-off
 amm_slice_FINAL_VIEWS = $(amm_slice_WORK)/final_views
 .PHONY: slice-final-views
-slice-final-views: $(amm_slice_FINAL_VIEWS)/amm_slice.lef
+slice-final-views: $(amm_slice_FINAL_VIEWS)/amm_slice.lef $(amm_slice_FINAL_VIEWS)/shift/amm_slice_fast.lib
 
 # The views are written again when the final stage has run or the content of their scripts has changed,
 # never for a file's date alone (a fresh checkout dates every script anew)
@@ -85,6 +94,20 @@ $(amm_slice_FINAL_VIEWS)/amm_slice.lef: $(amm_slice_WORK)/stamps/final.done $(am
 	        --output $(amm_slice_FINAL_VIEWS)/amm_slice_$$corner.lib || exit 1; \
 	done
 	@cp $(amm_slice_RESULTS)/6_final.gds $(amm_slice_FINAL_VIEWS)/amm_slice.gds
+
+# Shift-mode views of the routed slice in shift/, with checks on scan_en, for the top's shift mode. They are
+# kept apart from the functional views, which the top's layout reads.
+$(amm_slice_FINAL_VIEWS)/shift/amm_slice_fast.lib: $(amm_slice_WORK)/stamps/final.done $(amm_slice_WORK)/stamps/final_views.inputs
+	@for corner in slow typical fast; do \
+	    echo "amm_slice: routed shift $$corner view"; \
+	    $(ORFS_MAKE) $(amm_slice_ORFS_ARGS) do-view VIEW_MODE=shift VIEW_CORNER=$$corner VIEW_DIR=$(abspath $(amm_slice_FINAL_VIEWS)) \
+	        VIEW_ODB=$(amm_slice_RESULTS)/6_final.odb VIEW_SPEF=$(amm_slice_RESULTS)/6_final.spef \
+	        VIEW_SCRIPT=flow/amm_slice/views.tcl > $(amm_slice_WORK)/final_view_shift_$$corner.log 2>&1 \
+	        || { tail -20 $(amm_slice_WORK)/final_view_shift_$$corner.log; exit 1; }; \
+	    $(PYTHON) scripts/liberty_margins.py --model $(amm_slice_FINAL_VIEWS)/shift/raw/amm_slice_$$corner.lib \
+	        --margins $(amm_slice_FINAL_VIEWS)/shift/raw/amm_slice_$$corner.margins.tsv \
+	        --output $(amm_slice_FINAL_VIEWS)/shift/amm_slice_$$corner.lib || exit 1; \
+	done
 
 # Picture of the placed slice
 .PHONY: slice-picture

@@ -40,6 +40,7 @@ def expected(level, corners, modes):
         (f"{level}.spef", "parasitics", every, None),
     ]
     files += [(f"{level}_{corner}.lib", "timing model", [corner], "func") for corner in corners]
+    files += [(f"{level}_shift_{corner}.lib", "timing model", [corner], "shift") for corner in corners]
     files += [(f"{level}.{mode}.{corner}.sdc", "constraints", [corner], mode) for mode in modes for corner in corners]
     return files
 

@@ -31,12 +31,14 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
 }
 
 # Count the clock's source latency out of the model. The model goes to raw/, and make adds the derate margins
-# to it from there (scripts/liberty_margins.py).
+# to it from there (scripts/liberty_margins.py). The shift mode's views go to shift/, since the functional
+# ones hold scan_en at 0 and so have no check on it or on the scan inputs.
 set_clock_latency -source 0 [all_clocks]
+set folder [expr {$mode eq "func" ? $::env(VIEW_DIR) : "$::env(VIEW_DIR)/$mode"}]
 set view [expr {$mode eq "func" ? "amm_slice_$corner" : "amm_slice_${mode}_$corner"}]
-file mkdir $::env(VIEW_DIR)/raw
-write_timing_model -library_name $view $::env(VIEW_DIR)/raw/$view.lib
-puts "views: wrote $::env(VIEW_DIR)/raw/$view.lib"
+file mkdir $folder/raw
+write_timing_model -library_name $view $folder/raw/amm_slice_$corner.lib
+puts "views: wrote $folder/raw/amm_slice_$corner.lib"
 
 # Write the abstract once, from the functional slow session
 if {$corner eq "slow" && $mode eq "func"} {
@@ -45,5 +47,5 @@ if {$corner eq "slow" && $mode eq "func"} {
 }
 
 # Measure the derate margins of the inputs last, since it changes the constraints
-set margins_output $::env(VIEW_DIR)/raw/$view.margins.tsv
+set margins_output $folder/raw/amm_slice_$corner.margins.tsv
 source flow/common/view_margins.tcl

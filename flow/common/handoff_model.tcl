@@ -3,14 +3,18 @@
 suppress_msg 1212
 set level $::env(HANDOFF_LEVEL)
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
+if {$mode ni {func shift}} {
+  error "handoff_model.tcl: unknown mode $mode"
+}
 foreach lib $::env(HANDOFF_LIBS) {
   read_liberty $lib
 }
 read_db $::env(HANDOFF_ODB)
 
-# Read the functional constraints of this corner with the tree built
+# Read the constraints of this mode and corner with the tree built
 set ::clock_tree_built 1
-set names [dict create SIGNOFF_MODE func SIGNOFF_ROLE $corner SIGNOFF_CORNER [dict get {slow SS typical TT fast FF} $corner]]
+set names [dict create SIGNOFF_MODE $mode SIGNOFF_ROLE $corner SIGNOFF_CORNER [dict get {slow SS typical TT fast FF} $corner]]
 dict for {name value} $names {
   set ::$name $value
   set ::env($name) $value
@@ -35,7 +39,13 @@ foreach clock [all_clocks] {
 # output at the slow corner on the slice of run R-4), and the level above derates the whole cell itself.
 read_spef $::env(HANDOFF_SPEF)
 
-# Count the clock's source latency out of the model
+# Count the clock's source latency out of the model. make adds the derate margins to it
+# (scripts/liberty_margins.py).
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${level}_$corner $::env(HANDOFF_OUTPUT)
+set library [expr {$mode eq "func" ? "${level}_$corner" : "${level}_${mode}_$corner"}]
+write_timing_model -library_name $library $::env(HANDOFF_OUTPUT)
 puts "handoff: wrote $::env(HANDOFF_OUTPUT)"
+
+# Measure the derate margins of the inputs last, since it changes the constraints
+set margins_output $::env(HANDOFF_MARGINS)
+source flow/common/view_margins.tcl
