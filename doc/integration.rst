@@ -464,7 +464,7 @@ View                 Corners or modes                         Use
 ===================  =======================================  ==============================================
 GDS                  one                                      layout, with the slices inside the top's GDS
 LEF abstract         one                                      pins, obstructions by layer, supply pins
-Liberty              slow, typical and fast                   timing of the block as a cell
+Liberty              func and shift, slow, typical and fast   timing of the block as a cell in each mode
 Netlist              one                                      gate-level simulation and timing
 LVS netlist          one                                      netlist with the physical cells, for LVS
 SPEF                 one, for every corner                    parasitics for timing at every corner
@@ -502,13 +502,72 @@ corner role (``slow``, ``typical`` or ``fast``) from the Tcl variable ``longlife
 sourced, or else from the environment variable ``SIGNOFF_ROLE``. It derates the cells listed in
 ``typical_only_cells`` 10% each way in place of the OCV, with the aging added at the slow corner.
 
-The Liberty views carry no derate. A timing model of R-4's routed slice written at the slow corner by
-``write_timing_model`` came out the same with the long-life derates set and with them removed. This was
-not repeated on R-7. You must therefore apply the derates in your own timing of the block, as sign-off
-does for the slices at the top. The views model only the paths through the ports.
+Each Liberty view holds the block's own clock insertion and input paths with the long-life derates
+applied, so you derate only its delay arcs, as sign-off does for the slices at the top. A model from
+``write_timing_model`` folds those paths into the values of its setup and hold arcs, where a derate at
+the level above does not reach them. On a block with six clock buffers and three data buffers, timed
+from a flop outside it, the model came out the same with and without the derates. ``make`` therefore
+times every input again in the session that wrote the model, with each input launched at its clock's
+edge, once with the derates and once without. ``scripts/liberty_margins.py`` adds the difference in
+worst slack to that input's setup and hold tables, for each transition, and writes the view. Its first
+line says that it was generated. The model as written and the margins stay under ``raw/``.
+
+The margins of R-15's routed slice views (``build/amm_slice/final_views``) are given below. Every input
+that has a check in the model got a margin. The inputs without one are the unused bits of ``req_data``
+and ``cpl_data``, and ``scan_en`` in the functional view.
+
+=======  ======  ======  ==================  =================
+Corner   Mode    Inputs  Setup margin (ps)   Hold margin (ps)
+=======  ======  ======  ==================  =================
+slow     func    181     25.1 to 32.2        33.1 to 36.3
+typical  func    181     13.7 to 15.7        14.0 to 16.0
+fast     func    181     11.1 to 12.4        16.5 to 17.9
+slow     shift   182     25.1 to 33.1        27.5 to 36.3
+typical  shift   182     12.4 to 15.7        11.1 to 16.0
+fast     shift   182     10.5 to 12.4        16.5 to 17.9
+=======  ======  ======  ==================  =================
+
+At ``cfg_wdata[20]`` the slow functional view's setup grows by 31.3 ps (falling data) and 29.5 ps
+(rising data). A wrapper with one slice on that view, timed in ``sta`` with the input launched at the
+clock edge, reads 1,244.57 ps there, the slack of the derated slice netlist, where the view without the
+margins reads 1,275.84 ps. The CI check ``view-margins``
+(``scripts/check_view_margins.py`` on ``tests/cases/view_margins``) builds the case above and holds its
+model to its netlist. With the margins the model misses at most 1.0 ps of the derates (setup at SS),
+without them 18.8 ps (hold at SS).
+
+Three limits remain, and flat timing (``make flat-timing-all``) is what judges the slices' pins across
+them:
+
+* The views are written without a driving cell, so their checks are single values for an ideal input
+  transition. A real transition slows the block's first input stage. In the margin case, a flop's 25 ps
+  transition made the netlist 9.1 ps worse in setup than the model at SS, with or without the derates.
+* An input has one margin for each check and transition, taken from its worst path. Where an input
+  reaches registers of two clocks (the top's ``scan_en`` in shift mode), both of its checks get the
+  margin of the worst path.
+* The clock-to-output arcs are delay arcs, which your derate scales as a whole. They were not compared
+  with the netlist.
+
+The functional views are written with ``scan_en`` held at 0, and the top's with ``test_mode`` held too,
+so they have no check on those pins. The shift views (``amm_slice_shift_CORNER.lib`` and
+``amm_top_shift_CORNER.lib`` in the hand-off set, ``shift/`` beside the slice's final views) leave
+``scan_en`` free and carry its checks. Time the shift mode on the shift views. ``make handoff`` builds
+the top's shift views, and its shift-mode SDC figures and their check, on the slice's shift views. The
+slice's hand-off views of both modes were built from R-15 at the slow corner and equal its final views.
+The top's shift views have not been built yet. ``test_mode`` is a
+static mode select, held at 0 in the functional mode and at 1 in the shift mode, and no view has an arc
+on it, so you must hold it steady for the whole of each mode.
+
+The block's own sign-off still times its slices in the shift mode by their functional views, because
+``signoff`` takes a block's Liberty by corner and not by mode, so it judges no check at the slices'
+``scan_en`` pins. The shift budgets at the block's pins are those of `Port budgets`_: 3 ns on
+``scan_en`` against both clocks and on every ``scan_in`` and ``scan_out`` against its chain's clock,
+counted from the mean clock arrival. Flat timing of the shift mode times the slices' ``scan_en`` paths
+through their netlists.
 
 The hand-off set was built from R-7's routed slice and from R-11's third ECO attempt (``make
-build/handoff/manifest.json`` with both levels' result folders given, two threads), 28 files in all. Every
+build/handoff/manifest.json`` with both levels' result folders given, two threads), 28 files in all,
+before the views carried margins or had a shift mode. Its Liberty views are plain models, and a new
+``make handoff`` is needed for views with both. Every
 one of the twelve SDCs, six a level, held every port's and the design's worst setup and hold slack to
 those of the original constraints within 0.01 ps (largest difference 0.0015 ps, over 2,544 figures a
 top SDC). The manifest gives the commit it was built from, with uncommitted changes to the documents in
@@ -528,8 +587,10 @@ The open items stand in ``signoff/pending`` with their figures.
   hold -4.0 ps at FF on two endpoints. Flat timing with R-7's netlists, on the third ECO attempt, reads
   setup -34.85 ps at SS on the register-port path into ``u_slice3/u_regs.wdata_in[20]``, where sign-off
   on the slice's timing model reads +0.1 ps at the slice pin: on ``cfg_wdata[20]``, ``[30]`` and ``[8]``
-  the model is 31 to 39 ps optimistic against flat timing (cause not traced; other pins not compared). The worst slack of each level, mode and corner is in *Worst
-  slack under derate*.
+  the model is 31 to 39 ps optimistic against flat timing. R-7's views left the slice's own clock
+  insertion and input paths underated (see `Hand-off views`_). R-15's views add 29.5 to 31.3 ps at
+  ``cfg_wdata[20]`` at SS. Added to R-11's reading, that gives about -31 ps, against -34.85 ps flat, but
+  the margin was measured on R-15's slice and no top has been timed on views with margins yet. The worst slack of each level, mode and corner is in *Worst slack under derate*.
 * R-11's third ECO attempt has 66 pins over the 60 ps data slew limit at SS (24 at TT, 23 at FF) and a
   port skew of 121.9 ps against 62.5 ps in its sign-off run. The project's clock checks (``make
   clock-checks``) found 15 clock-network pins over 40 ps at SS and 197 clock-trunk segments off M6 and
