@@ -137,7 +137,7 @@ def main():
     pins = {pin for pin, _ in done}
     for check in CHECKS:
         values = [margin for (pin, kind, _), margin in margins.items() if kind == check]
-        print(f"liberty_margins: {check}: {sum(1 for _, kind in done if kind == check)} pins, "
+        print(f"liberty_margins: {check}: {len({pin for pin, kind in done if kind == check})} pins, "
               f"margins {min(values):+.1f} to {max(values):+.1f} ps")
 
     # Say in the file how it was made
