@@ -98,8 +98,9 @@ This is what continuous integration runs (`.ci/run`). It runs, each as one check
 `build/ci/`: the lock, design, testbench, mutant and coverage checks of `signoff` at both levels; the slice
 flow through global placement with its gate checks (unconstrained endpoints, constraints that match nothing,
 macro legality, unconnected supplies); the slice's detailed placement, with the floorplan and scan check,
-`signoff run --early` and the scan shift simulation on it; views of the globally placed slice, the top's
-synthesis on them and `signoff run --early` of the top; and the four-state simulation of the top. The
+`signoff run --early` and the scan shift simulation on it; views of the globally placed slice with their
+derate margins, and the margin case that holds such a view to its netlist (`scripts/check_view_margins.py`);
+the top's synthesis on the views and `signoff run --early` of the top; and the four-state simulation of the top. The
 checks that do not wait for each other run side by side, in the order that `mk/test.checks` gives. A check
 that fails prints the end of its log, and the checks after it do not run and count as failed. The run
 ends with a table of the checks and their times and a line `N passed, N failed`.
