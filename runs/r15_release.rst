@@ -29,8 +29,8 @@ signoff 1.6d, without ``--record``)::
 
 with setup +107.66 ps, hold +6.04 ps, 27,397 timed endpoints, cell area 4,637.1 um2 and 157,990 um of
 wire, R-13's figures. The mutant group passed with two survivors noted by the tool (14 in
-``rtl/amm_release_engine.sv:177``, 93 in ``rtl/amm_slice_input.sv:202``); whether runs/x1_mutants.rst
-lists them was not checked in this session.
+``rtl/amm_release_engine.sv:177``, 93 in ``rtl/amm_slice_input.sv:202``), the overflow window compare and
+the probe-age condition that the X-1 record lists as survivors of the slice's draw.
 
 The top
 -------
@@ -61,4 +61,43 @@ Tree stage, 5,469 s (first session 40 min 42 s, repair session's timing repair 2
   ``gen_ingress[2].u_ingress_port.port_data[109]`` D); R-14: 2,524 buffers, -3.9 ps;
 * after legalizing: setup -26.9 ps, hold -5.5 ps (the hook's own line).
 
-Global route started at 12:00 and was stopped by its process number at the session's end, unfinished.
+Global route, 3,436 s (``5_1_grt.log``, 227% CPU, 4.6 GB peak): no overflow on any layer (M2 25.4%, M3
+21.0%, M4 14.9% used), 1,061,929 um of wire. Before repair the worst setup slack was -120.7 ps at the slice
+pin ``u_slice3/cfg_wdata[31]`` on 318 endpoints. The design repair fixed 1,035 slew violations with 968
+buffers (825 s), and the timing repair (1,884 s) ended at -43.6 ps, TNS -716.2 ps (``5_global_route.rpt``),
+worst ``u_completion_port1.gen_entry[3].u_entry_gate.u_icg_split1/ENA`` (RSZ-0062), with 528 hold buffers
+for 738 hold endpoints (worst after +0.004 ps). The detailed route was stopped by its process number at the
+session's end, in its third pass with 1,532 violations left.
+
+Detailed route
+--------------
+
+In the next session the clone was laid anew at commit 701eb33 in the same place, with its build folder
+kept, and ``make amm_top-final SLICE_VIEWS=build/amm_slice/final_views 'amm_top_ARGS.route=NUM_CORES=8'``
+found every stage through global route current and started the route at eight threads, since the top's
+next run shared the machine. It took 8,976 s (2 h 29 min, 719% CPU, 27.7 GB peak), and its passes left
+13,441, 2,218, 1,492, 42, 6, 2, 1, 1 and 0 violations. This is the first top of the current flow that is
+routed without violations. The make was stopped by its process group when its ECO stage started, before the
+stage changed anything, because that stage (about 3 h) could not end within the session.
+
+The routed database ``5_route.odb`` was then read without the ECO. The ECO stage's own extraction step
+(``flow/common/eco.tcl`` with ``ECO_STEP=extract``, 50 s) wrote its SPEF, and a scratch session read it at
+both corners with the functional constraints, the tree propagated::
+
+    routed: slow corner: worst setup -19.2 ps, worst hold -3.5 ps
+    routed: fast corner: worst setup 232.9 ps, worst hold -9.7 ps
+    routed: setup TNS -57.3 ps, 11 setup endpoints, 60 hold endpoints
+
+The setup misses are dispatch channel 3's load gate enable (-19.2 ps) and ten landing-buffer read and valid
+registers of slices 0, 1 and 5 (-7.0 ps and better), all behind the dispatch readies. The hold misses are
+dispatch output registers at FF (-9.7 ps and better) and four ``crossing_wdata`` bits of the register port
+(-3.2 ps). At SS 1,237 pins are over their slew limit, 391 of them scan-enable pins of scan flops and clock
+gates, on nets that the functional constraints hold by case analysis. The ECO stage repairs both kinds, and
+it has not run on this database. These figures are on R-15's slice views, which have no derate margins.
+
+``python3 scripts/check_top_floorplan.py --routed`` passes on ``5_route.odb``: no instance and no wire or
+via below M6 (0 of 497,723 segments and 642,958 vias) in the monitor keep-out, and all 1,271 ports on their
+edges and layers. The picture below is ``flow/amm_top/picture_routed.tcl`` on that database.
+
+.. image:: images/amm_top_routed_r15.png
+   :width: 600

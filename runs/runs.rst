@@ -50,6 +50,7 @@ T-4    amm_top     clock tree, trial    -46.4        -110.5     -22.0   n/a     
 T-5    amm_top     global route, trial  -51.7        n/a        n/a     n/a       n/a   DPL-0036 recovery; stopped
 R-15   amm_slice   GDS, SIGNOFF PASS    +107.7       0          +6.0    0         0     new machine; equals R-13
 R-15   amm_top     clock tree           -26.9        -187.8     -5.5    n/a       n/a   gate latency; 3,472 hold bufs
+R-15   amm_top     detailed route       -19.2        -57.3      -9.7    0         0     extracted, no ECO; hold FF
 T-6    amm_top     placement, trial     -17.4 (pl.)  n/a        n/a     n/a       n/a   placed slice views; stopped
 V-1    amm_slice   timing views         n/a          n/a        n/a     n/a       n/a   R-15's views with margins
 =====  ==========  ===================  ===========  =========  ======  ========  ====  =========================
