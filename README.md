@@ -148,7 +148,8 @@ sign-off deck (no judged marker in 416 of 2,080 windows in the second and third 
 in both attempts); the hand-off views of R-7 and of R-11's third ECO attempt. CI passed 14 of 14 at 13 min 56 s on eight threads (commit
 4d51595), at 44 min 51 s on two threads beside the top's ECO route (commit a25663f), and at 47 min 43 s on
 three threads beside the top's drc and flat timing and the hand-off build (commit 83a9f54, after which
-only documents and records changed).
+only documents and records changed). At commit cf14ade, with the dispatch crossbar change, the views' margins
+and the top floorplan check, it passed 16 of 16 in 26 min 9 s on four threads beside two top runs.
 
 R-11's third ECO attempt (commits 46ac5b4 and d4ac0ca, record in [runs/r11_top.rst](runs/r11_top.rst))
 gave the scan enable a planned hold delay and repaired the nets that the second attempt had left: the
@@ -191,7 +192,15 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   placement repair now time each clock gate's enable 250 ps early (`flow/amm_top/gate_latency.tcl`).
   R-15 is the first top run with both: on the routed slice's views its tree stage ended at setup -26.9 ps
   (EnTNS -187.8 ps on 31 endpoints, the completion entry gates' enables) and hold -5.5 ps with 3,472
-  buffers, and two dispatch landing registers stay 81 to 84 ps after the mean (runs/r15_release.rst);
+  buffers, and two dispatch landing registers stay 81 to 84 ps after the mean. Its global route ended at
+  -43.6 ps without overflow, and its detailed route without violations. Read on its extraction before any
+  ECO, it misses setup by -19.2 ps at SS on 11 endpoints behind the dispatch readies and hold by -9.7 ps at
+  FF (runs/r15_release.rst);
+* the top on the mended dispatch crossbar (R-16, runs/r16_top.rst), on the slice views with derate
+  margins: its tree stage ended at setup -54.4 ps (EnTNS -1,059.3 ps on 77 endpoints behind the dispatch
+  readies) and hold -33.9 ps, with port registers -60.8 to +52.7 ps from the mean. It has not been routed,
+  so the top's layout and sign-off figures above are still those of R-11 and R-15, whose RTL is that before
+  the change;
 * the top's flat timing with R-7's slices beneath R-11's third ECO attempt (`make flat-timing-all`, with
   the port budgets from the top's hand-off SDC since commit 2c5369d): setup -34.85 ps at SS from the
   register port into slice 3 (`u_slice3/u_regs.wdata_in[20]`; the top's sign-off reads +0.1 ps at that
@@ -212,7 +221,7 @@ final and views) and its sign-off run
 
 Release 1.0 has not been made. R-13, the build for it, has its slice built and signed off from a clean
 checkout. Its top was built again from the tree stage as R-14 (setup -58.2 ps, hold -3.9 ps after the
-tree), whose global route stopped in the stage's slew repair; no top with the current flow has been
-routed. Once the top is built, `make signoff SIGNOFF_ARGS=--record` at the
+tree), whose global route stopped in the stage's slew repair. R-15 routed the top with the current flow
+on the RTL before the dispatch crossbar change, and R-16, on the mended RTL, is not yet routed. Once the top is built, `make signoff SIGNOFF_ARGS=--record` at the
 release commit runs the sign-off of both levels, the hand-off and the project's own checks on it, and the
 README will then name that commit and the block's state.
