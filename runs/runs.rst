@@ -53,6 +53,7 @@ R-15   amm_top     clock tree           -26.9        -187.8     -5.5    n/a     
 R-15   amm_top     detailed route       -19.2        -57.3      -9.7    0         0     extracted, no ECO; hold FF
 T-6    amm_top     placement, trial     -17.4 (pl.)  n/a        n/a     n/a       n/a   placed slice views; stopped
 V-1    amm_slice   timing views         n/a          n/a        n/a     n/a       n/a   R-15's views with margins
+R-16   amm_top     global route         -24.2        -328.1     +0.002  0         n/a   mended dispatch crossbar
 =====  ==========  ===================  ===========  =========  ======  ========  ====  =========================
 
 Records: `M-1 <m1_protocol_models.rst>`_, `B-1 <b1_latency.rst>`_, `B-2 <b2_reset_gating.rst>`_,
@@ -63,4 +64,5 @@ Records: `M-1 <m1_protocol_models.rst>`_, `B-1 <b1_latency.rst>`_, `B-2 <b2_rese
 `R-6 <r6_top.rst>`_, `C-1 <c1_clock_repair.rst>`_, `R-7 <r7_slice.rst>`_, `T-2 <t2_top_trial.rst>`_, `R-8 <r8_top.rst>`_,
 `C-2 <c2_top_tree.rst>`_, `C-3 <c3_clock_repair_graph.rst>`_, `R-9 <r9_top.rst>`_, `R-10 <r10_slice.rst>`_, `R-11 <r11_top.rst>`_, `D-1 <d1_top_grid_drc.rst>`_,
 `R-12 <r12_top.rst>`_, `R-13 <r13_release.rst>`_, `R-14 <r14_top.rst>`_,
-`T-3 to T-6 <t3_top_tree_trials.rst>`_, `R-15 <r15_release.rst>`_, `V-1 <v1_slice_views.rst>`_.
+`T-3 to T-6 <t3_top_tree_trials.rst>`_, `R-15 <r15_release.rst>`_, `V-1 <v1_slice_views.rst>`_,
+`R-16 <r16_top.rst>`_.
