@@ -85,7 +85,114 @@ global route, hold      +0.004 ps    +0.002 ps
 overflow                0            0
 ======================  ===========  ===========
 
-The make was stopped by its process group when the route stage started, since the route (2 h 29 min for
-R-15) and the ECO stage could not end within the session. The build folder keeps every stage through global
-route, so ``make amm_top-final SLICE_VIEWS=build/amm_slice/final_views`` in the clone starts at the detailed
-route. Nothing after global route has run: no detailed route, ECO, extraction or sign-off of R-16.
+The make was stopped by its process group when the route stage started, and started again in the next
+session from the same clone, whose build folder kept every stage through global route: ``make amm_top-final
+SLICE_VIEWS=build/amm_slice/final_views`` began at the detailed route (its stamps read the route, ECO and
+final stages as changed, and nothing before them).
+
+Detailed route
+--------------
+
+5,177 s for the stage at 13 threads (the router 1 h 24 min, peak 28.8 GB; R-15: 8,976 s at eight threads),
+from ``5_2_route.log``:
+
+==========  ==========  ==========
+Iteration   Violations  Time
+==========  ==========  ==========
+0           12,623      21 min 34 s
+1           1,431       40 min 14 s
+2           905         13 min 24 s
+3           27          7 min 32 s
+4           0           1 min 15 s
+==========  ==========  ==========
+
+949,219 um of wire and 661,686 vias. The ECO stage's extraction of this database, in the flow's session
+with both corners loaded (``5_4_eco_repair.log``)::
+
+    eco: before, slow corner: 1209 slew pins over the limit, worst setup -39.5 ps, worst hold -4.4 ps
+    eco: before, fast corner: 444 slew pins over the limit, worst setup 251.4 ps, worst hold -4.9 ps
+    eco: before: 0 capacitance and 0 fanout misses
+
+A scratch session on the same database and extraction with the slow corner alone, as sign-off loads it
+(the functional constraints, clocks propagated), read setup -34.6 ps, worst at
+``gen_ingress[0].u_ingress_port.port_data[75]`` from its input port, then the other ingress 0 port
+registers and ``u_request_xbar.gen_slice[5].spine_data[119]`` (-19.8 ps). The dispatch-ready paths that
+led R-15's misses read +32.6 ps (``gen_landing[3].read_select[1]``) and +51.5 ps (``dsp_credit[4]``) there.
+
+ECO stage
+---------
+
+``5_4_eco_repair.log``, at 13 threads:
+
+* slew and capacitance: 1,653 slew misses on 494 nets. The 179 nets into output ports, split at 30 um,
+  took 308 buffers and 42 resized cells; the other 315 nets 506 buffers and 170 resized cells;
+* the scan enable's planned delay: 19 BUFx2 between ``scan_en`` and its tree, for a worst hold from
+  ``scan_en`` of +164.4 ps at the slow corner and +51.9 ps at the fast one on the repair's estimate;
+* hold: 1,154 endpoints inside the 10 ps margin, worst -15.9 ps, repaired to +8.9 ps in 357 s. Its
+  summary line reads 79 hold buffers, but its progress counter went from 378 back to 4 at iteration 1,100;
+  counted from the stage's own total below, the hold repair added about 1,082 buffers;
+* setup: the repair began at -192.4 ps on 677 endpoints on its estimate, where the nets that the slew
+  repair had rebuilt are read from placement and the rest from the extraction, and ended at -77.2 ps on 52
+  endpoints (RSZ-0062; 22 buffers, 367 resized cells, 24 pin swaps, one clone, 886 s), worst
+  ``u_dispatch_xbar.gen_landing[3].read_select[1]``, the path that read +32.6 ps on the extraction before
+  the stage. The estimate reads far from extraction here: R-11's third ECO attempt read -48.3 ps on its
+  extraction after the route, where its sign-off read -13.6 ps (runs/r11_top.rst);
+* 1,938 cells added and 377 resized; 4,056 changed nets and 1,400 nets with a non-default rule routed
+  again. Legalization moved 2,315 cells, at most 45.1 um.
+
+The route of the ECO stage took 1 h 6 min at 13 threads (8,290, 477, 224, 7 and 0 violations, peak
+32.7 GB), the stage 5,636 s. Its extraction of the repaired database::
+
+    eco: after, slow corner: 102 slew pins over the limit, worst setup -84.1 ps, worst hold -8.4 ps
+    eco: after, fast corner: 16 slew pins over the limit, worst setup 208.6 ps, worst hold -16.2 ps
+    eco: slew pins over the limit went from 1653 to 118, summed over the corners
+
+The final stage followed (642 s).
+
+Sign-off
+--------
+
+From a clone of commit c150072 whose ``build/`` links to this run's slice and top:
+``signoff run signoff/amm_top.toml --only <every check but drc and record> -j 9 --out .../r16_signoff_rest``
+(1,615 s) and ``--only drc -j 6`` beside it (3,190 s). The slice's own run at commit 90f30f9 (``signoff
+run signoff/amm_slice.toml -j 2``, for the levels check) said SIGNOFF PASS. Verdicts, from the tool's
+output::
+
+    PASS  lock, size, placement, structure, design, equiv, crossings, bench, coverage, parasitics, corners,
+          macros, power, lvs, gatesim, rtl, routing, mutants, exceptions, constrained, sdc, levels, goals
+    PASS  drc          3 of 3 items passed, 3190 s (416 of the die's 2,080 windows)
+    FAIL  grid         nothing fails under the pending row amm_top:grid: remove the row
+    FAIL  ir           nothing fails under the pending row amm_top:ir: remove the row
+    OPEN  slack        setup/func/SS -82.1 ps, dispatch3_ready to gen_landing[3].read_select[0], 204 of 19,747
+                       endpoints; hold -7.1 ps at SS on 3 endpoints, -4.6 ps at FF on 5, both modes
+    OPEN  clocks       port skew 63.0 ps at SS against 62.5 ps, 2 of 1,376 port registers
+    OPEN  electrical   slew 102 pins at SS, 15 at TT, 16 at FF, worst 106.2 ps
+    figures: setup_slack_ns=-0.082139 hold_slack_ns=-0.007136 ir_drop_pct=1.405 power_mw=296.55
+             wire_length_um=950091.7 utilisation_pct=60.66 placed_cells=69805
+
+The grid (every supply pin on its net) and the static drop (VDD 1.16%, VSS 1.40%) now pass, and their
+pending rows are removed.
+
+The setup miss comes from the ECO stage. Scratch sessions at SS on the sign-off parasitics, against the
+list of instances of the database before the ECO: every one of the 204 failing endpoints' worst paths
+runs through cells that the ECO added, 201 through its slew repair's wire buffers. On the worst path the
+AOI221x1 output ``_27479_``, which read 61.5 + 42.8 ps with a 121.6 ps slew before the ECO, now drives a
+chain of seven BUFx3 (141 ps). The stage keeps those buffers through its setup repair
+(``-skip_buffer_removal``). The slew repair has to leave setup-critical nets to sizing or one strong
+buffer; that change has not been made or run.
+
+Project checks on the final database:
+
+* ``make check-floorplan-top``: all checks passed on the placed and the final database (0 of 395,510
+  instances and no wire or via below M6 in the keep-out, every port on its edge and layers);
+* ``make clock-checks LEVEL=amm_top``: trunk layers 151 segments off M6-M7 (R-11: 209), CLOCK LAYERS FAIL;
+  clock slew 4 pins over 40 ps at SS and 2 at TT and FF, worst 106.2 ps at ``clock_repeater_10138810/A``,
+  CLOCK SLEW FAIL;
+* ``make check-rails-top``: every rail within 10.80 um of a via, PASS (R-11: 86.4 um);
+* ``scripts/check_targets.py ir-split``: slice 0.32%, top 1.41%, together 1.72% against 2%, passed;
+* ``make flat-timing-all`` with the top's hand-off SDCs: func SS setup -82.14 ps and hold -7.14 ps, FF
+  hold -4.64 ps; shift SS hold -7.14 ps, FF -4.64 ps. The worst paths and slacks equal the top's sign-off,
+  and no path into a slice pin is among the worst.
+
+``make scan-flush LEVEL=amm_top`` and the hand-off were not run on R-16, and no picture of its routed top
+was made.

@@ -54,6 +54,7 @@ R-15   amm_top     detailed route       -19.2        -57.3      -9.7    0       
 T-6    amm_top     placement, trial     -17.4 (pl.)  n/a        n/a     n/a       n/a   placed slice views; stopped
 V-1    amm_slice   timing views         n/a          n/a        n/a     n/a       n/a   R-15's views with margins
 R-16   amm_top     global route         -24.2        -328.1     +0.002  0         n/a   mended dispatch crossbar
+R-16   amm_top     ECO, sign-off        -82.1        -3,811     -7.1    0         0     ECO slew chains; deck clean
 =====  ==========  ===================  ===========  =========  ======  ========  ====  =========================
 
 Records: `M-1 <m1_protocol_models.rst>`_, `B-1 <b1_latency.rst>`_, `B-2 <b2_reset_gating.rst>`_,

@@ -197,11 +197,13 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   ECO, it misses setup by -19.2 ps at SS on 11 endpoints behind the dispatch readies and hold by -9.7 ps at
   FF (runs/r15_release.rst);
 * the top on the mended dispatch crossbar (R-16, runs/r16_top.rst), on the slice views with derate
-  margins: its tree stage ended at setup -54.4 ps (EnTNS -1,059.3 ps on 77 endpoints behind the dispatch
-  readies) and hold -33.9 ps, with port registers -60.8 to +52.7 ps from the mean, and its global route at
-  setup -24.2 ps (TNS -328.1 ps), hold +0.002 ps and no overflow. Its detailed route, ECO and sign-off
-  have not run, so the top's layout and sign-off figures above are still those of R-11 and R-15, whose RTL
-  is that before the change;
+  margins, routed without violations and through its ECO stage. Its sign-off run (every check but drc and
+  record, and drc in a run of its own): 24 groups pass with drc, grid and IR drop among them (VSS 1.40%);
+  open are setup -82.1 ps at SS on 204 endpoints behind the dispatch readies and the request crossbar's
+  spine, hold -7.1 ps at SS and -4.6 ps at FF on 3 and 5 endpoints, port skew 63.0 ps against 62.5 ps on
+  2 registers, and 102 slew pins at SS. The setup miss comes from the ECO stage's slew repair, which built
+  wire-buffer chains on the dispatch-ready paths (+32.6 ps there before the ECO); that is not yet mended.
+  Flat timing reads the same slacks as sign-off;
 * the top's flat timing with R-7's slices beneath R-11's third ECO attempt (`make flat-timing-all`, with
   the port budgets from the top's hand-off SDC since commit 2c5369d): setup -34.85 ps at SS from the
   register port into slice 3 (`u_slice3/u_regs.wdata_in[20]`; the top's sign-off reads +0.1 ps at that
@@ -223,6 +225,6 @@ final and views) and its sign-off run
 Release 1.0 has not been made. R-13, the build for it, has its slice built and signed off from a clean
 checkout. Its top was built again from the tree stage as R-14 (setup -58.2 ps, hold -3.9 ps after the
 tree), whose global route stopped in the stage's slew repair. R-15 routed the top with the current flow
-on the RTL before the dispatch crossbar change, and R-16, on the mended RTL, has reached global route. Once the top is built, `make signoff SIGNOFF_ARGS=--record` at the
+on the RTL before the dispatch crossbar change, and R-16, on the mended RTL, is routed and signed off with the misses above. Once the top is built, `make signoff SIGNOFF_ARGS=--record` at the
 release commit runs the sign-off of both levels, the hand-off and the project's own checks on it, and the
 README will then name that commit and the block's state.
