@@ -14,7 +14,8 @@ amm_top_ARGS = NUM_CORES=8 PLATFORM_TCL=flow/common/session.tcl SLICE_VIEWS=$(ab
 # threads busy for 72 min), so the route and ECO stages take 13 of the machine's 15 cores. The count is pinned,
 # since the router's result depends on it, and it counts in those two stages' manifests only.
 amm_top_ARGS.route = NUM_CORES=13
-amm_top_ARGS.eco = NUM_CORES=13 HOLD_SLACK_MARGIN=10 ECO_PLANNED_DELAY_TCL=flow/amm_top/eco_scan_enable.tcl
+amm_top_ARGS.eco = NUM_CORES=13 HOLD_SLACK_MARGIN=10 ECO_PLANNED_DELAY_TCL=flow/amm_top/eco_scan_enable.tcl \
+    ECO_SLEW_CRITICAL_SLACK=100 ECO_SLEW_CRITICAL_BUFFER=BUFx12f_ASAP7_75t_SL ECO_HOLD_AFTER_SETUP=1
 
 # The ECO stage repairs hold to 10 ps inside the limit, as the slice's stages do: on R-11's top its repair
 # ended at +0.072 ps on the placement estimate of the nets it built, and the extraction after the route read
@@ -22,6 +23,12 @@ amm_top_ARGS.eco = NUM_CORES=13 HOLD_SLACK_MARGIN=10 ECO_PLANNED_DELAY_TCL=flow/
 # counts in the ECO stage's manifest only, so no earlier stage reruns. The ECO stage also builds the scan
 # enable's planned hold delay (flow/amm_top/eco_scan_enable.tcl), which the shift mode needs and the flow's
 # constraints, holding scan_en at 0, do not time.
+#
+# The ECO stage's slew repair gives a net on a path within 100 ps of a setup miss, where a logic gate
+# drives it, one BUFx12f beside the gate instead of repair_design's chain of small repeaters, and the stage
+# repairs hold after setup; flow/common/eco.tcl (buffer_after_gates and the repair order) gives the
+# figures of R-16's top behind both. These settings count in the ECO stage's manifest only; the slice's ECO
+# stage, given neither, runs as before.
 
 # The tree stage's timing repair keeps 20 ps of setup slack, which its hold repair also leaves to every
 # path it delays. On R-12 the tree stage ended at -41.3 ps with hold buffers of up to 122 ps (HB4) placed on

@@ -217,6 +217,72 @@ proc port_nets {names} {
     return [lsort $ports]
 }
 
+# The worst setup slack, in ps, of the paths through a net (at any of its pins or ports), or 1e9 where no
+# constrained path passes. A net that the timer does not find once stops the stage.
+proc net_setup_slack {name} {
+    set nets [get_nets -quiet $name]
+    if {[llength $nets] != 1} {
+        error "eco: net $name matches [llength $nets] nets in the timer"
+    }
+    set worst 1e9
+    foreach object [concat [get_pins -quiet -of_objects $nets] [get_ports -quiet -of_objects $nets]] {
+        set slack [get_property $object slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Give each named net one buffer of the named cell beside its driver (a cell or an input port), in place of
+# repair_design. On a net of a setup-critical path, repair_design builds a chain of small repeaters that
+# costs more than the slew it mends. On R-16's top, in a scratch session on its routed database (figures at
+# the slow corner, on the placement estimate of the nets built):
+#   - the slew repair of all 494 nets took setup from -39.5 to -192.4 ps. The worst paths of all 204
+#     endpoints that failed at sign-off after the ECO (-82.1 ps) ran through cells that the ECO added,
+#     201 of them through buffers that the slew repair added. The
+#     AOI221x1 output _27479_ (7.7 fF, 121.6 ps at its loads before the ECO) got seven BUFx3 in a row,
+#     141 ps against 104 ps before; the ECO's setup repair keeps such buffers (see below);
+#   - leaving out the 141 nets within 100 ps of a setup miss kept setup at -39.5 ps, with 307 slew pins;
+#   - one BUFx12f beside the driver of each of those 141 nets gave -62.3 ps and 108 slew pins, and
+#     -48.7 ps and 87 slew pins after the setup repair;
+#   - repair_design on those nets with the buffers below BUFx8 set do-not-use built chains of BUFx8
+#     (-797.8 ps); repair_design on them after the one buffer, with or without those buffers, gave
+#     -115.8 and -143.2 ps (23 slew pins); the one buffer on the 22 nets that a logic gate drives, and
+#     repair_design on the 119 that a buffer or port drives, gave -115.2 ps.
+# insert_buffer is given the names, since it crashed in its own naming (odb makeNewInstName) without them.
+proc buffer_after_drivers {names cell} {
+    set dbu [$::block getDefUnits]
+    set count 0
+    foreach name $names {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: no net $name"
+        }
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            set box [[$driver getInst] getBBox]
+        } else {
+            set inputs {}
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    lappend inputs $bterm
+                }
+            }
+            if {[llength $inputs] != 1} {
+                error "eco: net $name has no cell driver and [llength $inputs] input ports"
+            }
+            set box [[lindex [[lindex $inputs 0] getBPins] 0] getBBox]
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        incr count
+        insert_buffer -buffer_cell $cell -net [get_nets $name] -location [list $x $y] \
+            -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+    }
+    puts "eco: $count nets given one $cell each"
+}
+
 # Repair slew and capacitance on the nets with a pin over a limit, to 20% inside the limits. Unchanged nets
 # are read from their extracted wires, which put the worst pin 2.6 ps above sign-off's reading, so a net
 # under the limits here is left as it is. The nets that the repair builds are estimated from placement,
@@ -236,6 +302,19 @@ if {$misses_before > 0 || $cap_misses > 0} {
     # nets are repaired with that hold lifted. On R-11's top the scan-enable net of a clock-gate clone 200 um
     # from its original (net124363) read 342 ps before and after a repair that held it; lifted, in a scratch
     # session on the repaired database, repair_design buffered it to 51 ps on its estimate.
+    # Nets on paths within ECO_SLEW_CRITICAL_SLACK ps of a setup miss, read with the constraints as loaded,
+    # before the hold on the scan enable is lifted (lifted, the scan-enable paths read -4.8 ns at the
+    # functional period). Such a net gets one buffer beside its driver (buffer_after_drivers).
+    if {[env_var_exists_and_non_empty ECO_SLEW_CRITICAL_SLACK]} {
+        set critical_nets {}
+        foreach name $repair_nets {
+            if {[net_setup_slack $name] < $::env(ECO_SLEW_CRITICAL_SLACK)} {
+                lappend critical_nets $name
+            }
+        }
+        puts "eco: [llength $critical_nets] of the nets lie on paths within $::env(ECO_SLEW_CRITICAL_SLACK) ps\
+            of a setup miss"
+    }
     set held [case_objects $::env(RESULTS_DIR)/5_1_grt.sdc]
     lift_case $held
     est::set_parasitics_src placement
@@ -258,8 +337,23 @@ if {$misses_before > 0 || $cap_misses > 0} {
     if {[llength $output_nets] > 0} {
         repair_only $output_nets -slew_margin 20 -cap_margin 20 -max_wire_length 30 -verbose
     }
+    if {[info exists critical_nets]} {
+        set buffered {}
+        set rest {}
+        foreach name $other_nets {
+            if {$name in $critical_nets} {
+                lappend buffered $name
+            } else {
+                lappend rest $name
+            }
+        }
+        set other_nets $rest
+    }
     if {[llength $other_nets] > 0} {
         repair_only $other_nets -slew_margin 20 -cap_margin 20 -verbose
+    }
+    if {[info exists critical_nets]} {
+        buffer_after_drivers $buffered $::env(ECO_SLEW_CRITICAL_BUFFER)
     }
     restore_case $held
 } else {
@@ -273,21 +367,36 @@ if {[env_var_exists_and_non_empty ECO_PLANNED_DELAY_TCL]} {
     source $::env(ECO_PLANNED_DELAY_TCL)
 }
 
-# Repair hold where it misses
-if {[worst_slack -min] < 0} {
-    puts "eco: repairing hold"
-    if {[env_var_exists_and_non_empty AMM_HOLD_CELLS]} {
-        unset_dont_use [get_lib_cells $::env(AMM_HOLD_CELLS)]
+# Repair hold where it misses, and setup where it misses, keeping the buffers that repair_design has just
+# inserted. On R-4's slice, setup repair otherwise removed two of them first, on scan-enable paths that only
+# the flow's own mode times at the functional period, and the slew they had mended came back at 104.9 ps.
+proc repair_hold {} {
+    if {[worst_slack -min] < 0} {
+        puts "eco: repairing hold"
+        if {[env_var_exists_and_non_empty AMM_HOLD_CELLS]} {
+            unset_dont_use [get_lib_cells $::env(AMM_HOLD_CELLS)]
+        }
+        repair_timing_helper -hold
     }
-    repair_timing_helper -hold
+}
+proc repair_setup {} {
+    if {[worst_slack -max] < 0} {
+        puts "eco: repairing setup"
+        repair_timing_helper -setup -skip_buffer_removal
+    }
 }
 
-# Repair setup where it misses, keeping the buffers that repair_design has just inserted. On R-4's slice,
-# setup repair otherwise removed two of them first, on scan-enable paths that only the flow's own mode times
-# at the functional period, and the slew they had mended came back at 104.9 ps.
-if {[worst_slack -max] < 0} {
-    puts "eco: repairing setup"
-    repair_timing_helper -setup -skip_buffer_removal
+# With ECO_HOLD_AFTER_SETUP set, setup is repaired first, so that the hold repair, which keeps setup slack,
+# comes last. On R-16's top the setup repair came second and resized 367 cells, among them the hold
+# buffer hold141644 (HB4xp67 to BUFx4), which lies on the worst path of the fast corner's hold miss at
+# sign-off (-4.6 ps, ingress entry stored[113] of port 1 to the request crossbar's spine_data[113] of
+# slice 6), after the hold repair had ended at +8.9 ps on its estimate.
+if {[env_var_exists_and_non_empty ECO_HOLD_AFTER_SETUP]} {
+    repair_setup
+    repair_hold
+} else {
+    repair_hold
+    repair_setup
 }
 
 # List the cells that the repairs added or resized
