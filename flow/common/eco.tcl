@@ -234,55 +234,6 @@ proc net_setup_slack {name} {
     return $worst
 }
 
-# Give each named net one buffer of the named cell beside its driver (a cell or an input port), in place of
-# repair_design. On a net of a setup-critical path, repair_design builds a chain of small repeaters that
-# costs more than the slew it mends. On R-16's top, in a scratch session on its routed database (figures at
-# the slow corner, on the placement estimate of the nets built):
-#   - the slew repair of all 494 nets took setup from -39.5 to -192.4 ps. The worst paths of all 204
-#     endpoints that failed at sign-off after the ECO (-82.1 ps) ran through cells that the ECO added,
-#     201 of them through buffers that the slew repair added. The
-#     AOI221x1 output _27479_ (7.7 fF, 121.6 ps at its loads before the ECO) got seven BUFx3 in a row,
-#     141 ps against 104 ps before; the ECO's setup repair keeps such buffers (see below);
-#   - leaving out the 141 nets within 100 ps of a setup miss kept setup at -39.5 ps, with 307 slew pins;
-#   - one BUFx12f beside the driver of each of those 141 nets gave -62.3 ps and 108 slew pins, and
-#     -48.7 ps and 87 slew pins after the setup repair;
-#   - repair_design on those nets with the buffers below BUFx8 set do-not-use built chains of BUFx8
-#     (-797.8 ps); repair_design on them after the one buffer, with or without those buffers, gave
-#     -115.8 and -143.2 ps (23 slew pins); the one buffer on the 22 nets that a logic gate drives, and
-#     repair_design on the 119 that a buffer or port drives, gave -115.2 ps.
-# insert_buffer is given the names, since it crashed in its own naming (odb makeNewInstName) without them.
-proc buffer_after_drivers {names cell} {
-    set dbu [$::block getDefUnits]
-    set count 0
-    foreach name $names {
-        set net [$::block findNet $name]
-        if {$net eq "NULL"} {
-            error "eco: no net $name"
-        }
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL"} {
-            set box [[$driver getInst] getBBox]
-        } else {
-            set inputs {}
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getIoType] eq "INPUT"} {
-                    lappend inputs $bterm
-                }
-            }
-            if {[llength $inputs] != 1} {
-                error "eco: net $name has no cell driver and [llength $inputs] input ports"
-            }
-            set box [[lindex [[lindex $inputs 0] getBPins] 0] getBBox]
-        }
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        incr count
-        insert_buffer -buffer_cell $cell -net [get_nets $name] -location [list $x $y] \
-            -buffer_name eco_slew_$count -net_name eco_slew_net_$count
-    }
-    puts "eco: $count nets given one $cell each"
-}
-
 # Repair slew and capacitance on the nets with a pin over a limit, to 20% inside the limits. Unchanged nets
 # are read from their extracted wires, which put the worst pin 2.6 ps above sign-off's reading, so a net
 # under the limits here is left as it is. The nets that the repair builds are estimated from placement,
@@ -304,7 +255,8 @@ if {$misses_before > 0 || $cap_misses > 0} {
     # session on the repaired database, repair_design buffered it to 51 ps on its estimate.
     # Nets on paths within ECO_SLEW_CRITICAL_SLACK ps of a setup miss, read with the constraints as loaded,
     # before the hold on the scan enable is lifted (lifted, the scan-enable paths read -4.8 ns at the
-    # functional period). Such a net gets one buffer beside its driver (buffer_after_drivers).
+    # functional period). Such a net gets its repair by choice (choose_slew_repairs), with that hold back in
+    # place, after the other nets.
     if {[env_var_exists_and_non_empty ECO_SLEW_CRITICAL_SLACK]} {
         set critical_nets {}
         foreach name $repair_nets {
@@ -352,10 +304,14 @@ if {$misses_before > 0 || $cap_misses > 0} {
     if {[llength $other_nets] > 0} {
         repair_only $other_nets -slew_margin 20 -cap_margin 20 -verbose
     }
-    if {[info exists critical_nets]} {
-        buffer_after_drivers $buffered $::env(ECO_SLEW_CRITICAL_BUFFER)
-    }
     restore_case $held
+    if {[info exists critical_nets] && [llength $buffered] > 0} {
+        source flow/common/eco_slew_choice.tcl
+        set ::choice_count 0
+        set taken [choose_slew_repairs $buffered $::env(ECO_SLEW_CHOICE_BUFFERS) $::env(ECO_SLEW_CHOICE_TARGET) \
+            $::env(ECO_SLEW_CHOICE_GUARD)]
+        puts "eco: [llength $buffered] critical nets repaired by choice: $taken"
+    }
 } else {
     puts "eco: no slew or capacitance miss, no repair of either"
 }
