@@ -8,8 +8,11 @@ are on M9, and a 40 x 40 um keep-out on its south edge is left for the chip's pr
 This guide gives what you need to place, connect, time and test the block. The protocols at the ports are
 specified in *Brenner-AMM ports and registers*.
 
-The block is not signed off. The top of record is run R-11, routed on the routed views of the slice of
-record (run R-7) and taken through the third attempt of its ECO stage and its final stage. The slice,
+The block is not signed off. The top of record for these notes is run R-11, routed on the routed views of
+the slice of record (run R-7) and taken through the third attempt of its ECO stage and its final stage.
+R-11 is built on the RTL before the dispatch crossbar change of commit 70c58c6. The top on the mended RTL,
+run R-16, was routed and signed off with larger timing and slew misses (the README gives them), and no
+hand-off views were built from it, so the figures below are R-11's. The slice,
 R-7, passed its own ``signoff run`` with SIGNOFF PASS. The top went through ``signoff run --only`` with
 every check but drc (``build/signoff/top_r14_rest``) and through drc in a run of its own, so it has no
 sign-off verdict. Figures that the ECO stage does not move (outline, pins, clock tree, grid, keep-out and

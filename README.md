@@ -8,11 +8,11 @@ blocked requests in linked per-window queues that completions release. Dispatche
 8-to-4 crossbar to four dispatch channels. The block is built in ASAP7 at 800 MHz for the long-life grade,
 as two levels: `amm_slice`, hardened once and placed eight times, and `amm_top`.
 
-![Routed top, R-11](runs/images/amm_top_final_r11c.png)
+![Placed top, R-16](runs/images/amm_top_placed_r16.png)
 
-The routed top of run R-11 after its third ECO attempt and its final stage, its wires by layer without the
-supply nets and fill, with the eight slices (abstracts) in two rows around the spine and the register
-port's column to the south.
+The placed top of run R-16, on the mended dispatch crossbar (commit a1305d4), with the eight slices
+(abstracts) in two rows around the spine and the register port's column to the south. R-16 is the last
+top that was routed, taken through its ECO stage and signed off; no picture of its routed top was made.
 
 The design is **not signed off**. What is closed and what is open is listed under *Status* below, and
 every miss stands in [signoff/pending](signoff/pending) with its figure. The figures below come from
@@ -23,16 +23,14 @@ the runs named in each row, at the commits that the run records give.
 Each figure names the run that produced it, and each run's record in [runs/](runs/runs.rst) gives its
 commit. Slacks rest on typical-only memory views derated 10%, so they are estimates. The slice of record
 is R-13, which `make` built in a clean checkout (runs/r13_release.rst) and which passed `signoff run
---record` (SIGNOFF PASS). R-13's top, built on its views, finished its tree stage, and R-14 built the top
-again from that stage with the clock gates split by location (runs/r14_top.rst); its global route stopped
-in its slew repair (DPL-0036). The last routed top is R-11, on R-7's
-slice views and the locked outline, from R-9's placement with the clock-gate skew pass, routed with no
-router violation. Its third ECO attempt (commit d4ac0ca) and final stage are the top's current database,
-taken through `signoff run --only` in two runs, drc alone and every other check, so it has no sign-off
-verdict; where that run could not measure a figure (the IR drop), the second ECO attempt's (commit
-ea73a63) is given. R-3, built on the first routed slice's views before the closure fixes, is the last top
-with a whole sign-off run. R-12, a trial of the current top flow on R-7's views, has reached global
-routing (runs/r12_top.rst).
+--record` (SIGNOFF PASS); R-15 built it again on another machine with the same result. The top's figures
+are those of R-16 (runs/r16_top.rst), the last top that was laid out to the end: commit a1305d4, on the
+mended dispatch crossbar and R-15's routed slice views with their derate margins, routed without router
+violations, taken through its ECO stage and its final stage, and through `signoff run --only` in two
+runs, drc alone and every other check, so it has no sign-off verdict. R-16's figures are worse than those
+of R-11, the last top on the RTL before the dispatch crossbar change, and the cause is the ECO stage's slew
+repair (*Status*). R-17 ran R-16's ECO and final stages again with the ECO stage of commit 341644f, but its
+results were lost with the machine before they were read (runs/r17_top_eco.rst).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -42,19 +40,19 @@ routing (runs/r12_top.rst).
 | slice cells | about 22,000 | 21,334 synthesized; 31,113 placed and routed in R-13 (sign-off); R-7, counted by origin: 31,216 (2,954 hold buffers, 4,482 placement buffers, 2,725 slew, capacitance, long-wire and setup repair cells, 948 clock tree cells, 178 port buffers, 149 tie cells) | R-7 (`scripts/count_cells.py`) |
 | top's own cells | about 18,000 | 29,447 synthesized: dispatch crossbar 14,257 (its 32 landing entries of 128 bits are 4,096 flops), request crossbar 7,034, ingress ports 4,784, completion crossbar and ports 1,956, register port 855 | R-3 (`scripts/count_cells.py`) |
 | slice setup / hold slack, all corners and modes | >= 0 | +107.7 ps (SS, func) / +6.0 ps (FF), met (R-7: +105.2 / +7.5 ps) | R-13 sign-off run |
-| top setup / hold slack | >= 0 | setup -13.6 ps (SS, func, 18 endpoints) and -19.7 ps at the output `scan_out[20]` (SS, func, 1 endpoint); hold -4.0 ps (FF, func and shift, 2 endpoints: one inside the request crossbar, and `ingress1_data[61]` at -1.1 ps); the shift mode's hold from `scan_en` met (second attempt: -184.1 ps); missed (R-3: -122.9 ps / -59.9 ps) | R-11 third ECO attempt, `signoff run --only` |
+| top setup / hold slack | >= 0 | setup -82.1 ps (SS, func, 204 of 19,747 endpoints, TNS -3.811 ns), behind the dispatch readies and the request crossbar's spine; hold -7.1 ps at SS on 3 endpoints and -4.6 ps at FF on 5, both modes; flat timing equals sign-off (-82.14 ps, -7.14 ps, -4.64 ps); missed (R-11 on the RTL before the dispatch change: -13.6 ps / -4.0 ps, flat -34.85 ps) | R-16, `signoff run --only`, `make flat-timing-all` |
 | slice utilization | 53% (routed) | 51.86%, met (R-7: 51.93%) | R-13 (`check_targets.py`) |
-| die area | slice <= 13,618 um2, top <= 201,246 um2 | slice 13,617.7 um2 (100.872 x 135 um), met; top 511.92 x 393.12 um (201,246 um2 in the sign-off run's figures), routed | R-7, R-11 |
+| die area | slice <= 13,618 um2, top <= 201,246 um2 | slice 13,617.7 um2 (100.872 x 135 um), met; top 511.92 x 393.12 um (201,246 um2), routed | R-7, R-16 |
 | channels between slices | <= 12 um | 11.88 um, routed top | R-3 |
 | SLVT share | <= 35% of cells | slice 6.05%, top 8.72%, both routed | R-13, R-3 |
-| data slew | <= 60 ps | slice: no pin over, met (R-7, R-13); top: 66 pins over at SS, 24 at TT, 23 at FF, worst 152.2 ps at two dispatch landing-entry inputs, missed (second attempt: 352 at SS; R-3: 2,740) | R-7, R-11 third ECO attempt |
-| clock slew at every clock-tree pin | <= 40 ps at SS, TT and FF in both modes | slice: no pin over, met (R-7 worst 34.7 ps; R-13 `check_clock_slew.tcl` passes all six runs, sign-off 24.0 ps); top: 15 pins over at SS and 7 at TT and FF, worst 69.8 ps at two spine tree buffers, missed (R-3: 2,192 over, worst 257.1 ps) | R-7, R-11 third ECO attempt (`check_clock_slew.tcl`) |
-| port skew at port registers | <= 62.5 ps | top: 121.9 ps at SS, 512 of 1,372 port registers over, all under the four dispatch load gates that the clock-gate skew pass delays, missed (R-3: 97.7 ps) | R-11 third ECO attempt, `signoff run --only` |
-| clock trunks on M5-M6 (slice), M6-M7 (top) | no exceptions | slice: 55 segments off M5-M6 in R-13, the longest 3.55 um of M2 (R-7: 134; R-10: 55); top: 197 off M6-M7 (second attempt 209, R-3: 311); missed | R-7, R-10, R-11 third ECO attempt |
-| static IR drop | 0.5% slice + 1.5% top | slice 0.318% (R-13; R-7 0.32%); top VDD 1.07%, VSS 2.57% on two rails that pdngen left without vias for 86.4 um (`make check-rails-top`), missed (R-3: 1.23%); not measured on the third ECO attempt, whose scan-enable chain has 28 supply pins on no net | R-7, R-11 second ECO attempt, `signoff run --only` |
-| scan shift through every chain | pass | slice: 4 chains pass; top: 37 chains pass | R-13 (R-7), R-3 |
+| data slew | <= 60 ps | slice: no pin over, met (R-7, R-13); top: 102 pins over at SS, 15 at TT, 16 at FF, worst 106.2 ps at a clock repeater's input, then the ECO stage's wire buffers, missed (R-11: 66 at SS, 24 at TT, 23 at FF, worst 152.2 ps) | R-7, R-16 |
+| clock slew at every clock-tree pin | <= 40 ps at SS, TT and FF in both modes | slice: no pin over, met (R-7 worst 34.7 ps; R-13 `check_clock_slew.tcl` passes all six runs, sign-off 24.0 ps); top: 4 pins over at SS and 2 at TT and FF, worst 106.2 ps at `clock_repeater_10138810/A`, missed (R-11: 15 at SS, worst 69.7 ps) | R-7, R-16 (`check_clock_slew.tcl`) |
+| port skew at port registers | <= 62.5 ps | top: 63.0 ps at SS, 2 of 1,376 port registers over, missed (R-11: 121.9 ps, 512 over) | R-16, `signoff run --only` |
+| clock trunks on M5-M6 (slice), M6-M7 (top) | no exceptions | slice: 55 segments off M5-M6 in R-13, the longest 3.55 um of M2 (R-7: 134; R-10: 55); top: 151 off M6-M7, the longest 3.9 um of M4 (R-11: 197); missed | R-7, R-10, R-16 |
+| static IR drop | 0.5% slice + 1.5% top | slice 0.318% (R-13; R-7 0.32%), met; top VDD 1.16%, VSS 1.40%, met; slice and top together 1.72% against 2% (`check_targets.py ir-split`) | R-13, R-16 `signoff run --only` |
+| scan shift through every chain | pass | slice: 4 chains pass; top: 37 chains pass in R-3, not run on R-16 | R-13 (R-7), R-3 |
 | four-state simulation, no control output unknown after reset | pass | pass | CI |
-| all modes and corners closed at both levels, hand-off views | exit criteria | slice: SIGNOFF PASS (R-13 with `--record`, and R-7), every mode and corner closed, its trunk layers missed; top: 23 checks passed and drc passed (416 of 2,080 windows); slack, clocks, electrical, grid (28 supply pins of the scan-enable chain on no net) and ir (not measured) miss, record has no row; hand-off views built from R-7 and R-11's third ECO attempt, 28 files, every SDC read-back within 0.01 ps | R-7, R-11 third ECO attempt |
+| all modes and corners closed at both levels, hand-off views | exit criteria | slice: SIGNOFF PASS (R-13 with `--record`, and R-7), every mode and corner closed, its trunk layers missed; top: 24 check groups passed with drc (416 of 2,080 windows), grid and ir among them; slack, clocks and electrical miss, record has no row; hand-off views built from R-7 and R-11 (RTL before the dispatch change), none from R-16 | R-7, R-11, R-16 |
 
 ## RTL freeze
 
