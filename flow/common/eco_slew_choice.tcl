@@ -14,21 +14,27 @@
 #     buffer's input loads a weak driver, so its slew moves to the driver's side;
 #   - repair_design on those nets with the buffers below BUFx8 set do-not-use built chains of BUFx8
 #     (-797.8 ps).
-# So each such net gets the candidate that serves it best: every candidate is built, timed and taken back,
-# and the chosen one is built again. The candidates: nothing; one buffer beside the driver, of each cell
-# that ECO_SLEW_CHOICE_BUFFERS names; repair_design's repair of that net alone (rsz::repair_net_cmd, 20%
-# margins); and the timer-driven rebuffering of the repair_timing's setup moves (rsz::rebuffer_net). A
-# candidate may not take the net's worst setup slack below the slack that it has unrepaired, or below
+# So each such net gets the candidate that serves it best: every candidate is built, timed and taken back, and
+# the chosen one is built again. The candidates: one buffer beside the driver, of each cell that
+# ECO_SLEW_CHOICE_BUFFERS names; repair_design's repair of that net alone (rsz::repair_net_cmd, 20% margins);
+# the timer-driven rebuffering of repair_timing's setup moves (rsz::rebuffer_net); and nothing. A candidate
+# may not take the net's worst setup slack below the slack that it has unrepaired, or below
 # ECO_SLEW_CHOICE_GUARD ps where it has more; of those left, the one with the fewest pins over
 # ECO_SLEW_CHOICE_TARGET ps in the tree (the driver's inputs, the driver, the buffers built and the loads)
-# wins, then the one with the most slack. The unrepaired net is timed on its placement estimate too, so
-# that the candidates are compared on one footing. The driver cell is held during the repair candidates:
-# a cell that they resize cannot be taken back here, since the timer's own replace_cell leaves the
-# estimates in a state that the repair commands then refuse (EST-0104), and the setup repair that follows
-# resizes where it pays. remove_buffers is given each instance as an argument of its own and its count is
-# checked: given none that it finds, it removes every buffer of the design (seen on the slice's placed
+# wins, then the one with the most slack. The unrepaired net is timed last, on its placement estimate as the
+# candidates are, so that all are compared on one footing: the resizer's commands estimate the nets that they
+# change, and a net is never estimated by hand (est::estimate_parasitic_net, called from Tcl on the slice's
+# routed database and extraction, crashed in computeAverageCutResistance). The driver cell is held during the
+# repair candidates: a cell that they resize cannot be taken back here, since the timer's own replace_cell
+# leaves the estimates in a state that the repair commands then refuse (EST-0104), and the setup repair that
+# follows resizes where it pays. remove_buffers is given each instance as an argument of its own and its count
+# is checked: given none that it finds, it removes every buffer of the design (seen on the slice's placed
 # database in a scratch session, 27,317 cells to 21,516).
-
+#
+# In a scratch ECO session on the slice's routed database with its two slew-missing nets taken as critical,
+# the rebuffering was chosen on both: +26.3 and +55.6 ps with no pin over 48 ps, where unrepaired they read
+# +25.7 and +24.0 ps with 5 and 19 pins over; one BUFx12f read +16.8 and +24.3 ps, and repair_design on the
+# net alone -4.9 and -44.9 ps.
 
 # The driver pin (a cell output or an input port) of a timer net, or "" where it has none or several
 proc choice_driver {net} {
@@ -97,18 +103,10 @@ proc choice_tree {driver load_cells} {
     return [list $nets $cells]
 }
 
-# Estimate the named timer nets from placement
-proc choice_estimate {nets} {
-    foreach net $nets {
-        est::estimate_parasitic_net $net
-    }
-}
-
 # Figures of the tree under a driver: the driver's worst setup slack (ps) and the pins over the slew target,
 # the driver cell's inputs among them
 proc choice_figures {driver load_cells target} {
     lassign [choice_tree $driver $load_cells] nets cells
-    choice_estimate $nets
     set pins {}
     if {![get_property $driver is_port]} {
         set pins [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
@@ -178,7 +176,6 @@ proc choice_restore {driver load_cells masters} {
     if {[llength $cells]} {
         error "eco: [llength $cells] cells left under [get_full_name $driver] after taking a candidate back"
     }
-    choice_estimate $nets
 }
 
 # Build one candidate on the tree under a driver
@@ -241,33 +238,38 @@ proc choose_slew_repairs {names buffers target guard} {
         }
         set load_cells [lsort -unique $load_cells]
         set masters [choice_masters $driver $load_cells]
-        set candidates [list none {}]
+        # The unrepaired net comes last: by then a candidate taken back has left it on its placement
+        # estimate, as the candidates are, so that all are compared on one footing
+        set candidates {}
         foreach cell $buffers {
             lappend candidates buffer $cell
         }
-        lappend candidates repair {} rebuffer {}
-        set best ""
+        lappend candidates repair {} rebuffer {} none {}
         set results {}
+        set tried {}
         foreach {kind arg} $candidates {
+            set label $kind[expr {$arg eq "" ? "" : " $arg"}]
             # A candidate that its command refuses is taken back and left out (its message is logged)
             if {[catch {choice_build $driver $kind $arg} message]} {
-                lappend results "$kind[expr {$arg eq "" ? "" : " $arg"}] refused: $message"
+                lappend tried "$label refused: $message"
                 choice_restore $driver $load_cells $masters
                 continue
             }
             lassign [choice_figures $driver $load_cells $target] slack over worst
-            lappend results [format "%s%s slack %.1f over %d worst %.1f" $kind [expr {$arg eq "" ? "" : " $arg"}] \
-                $slack $over $worst]
-            if {$kind eq "none"} {
-                set floor [expr {min($slack, $guard)}]
-            }
-            if {$slack >= $floor} {
-                if {$best eq "" || $over < [lindex $best 3] || ($over == [lindex $best 3] && $slack > [lindex $best 2])} {
-                    set best [list $kind $arg $slack $over $worst]
-                }
-            }
+            lappend tried [format "%s slack %.1f over %d worst %.1f" $label $slack $over $worst]
+            lappend results [list $kind $arg $slack $over $worst]
             choice_restore $driver $load_cells $masters
         }
+        set floor [expr {min([lindex $results end 2], $guard)}]
+        set best ""
+        foreach result $results {
+            lassign $result kind arg slack over worst
+            if {$slack >= $floor
+                    && ($best eq "" || $over < [lindex $best 3] || ($over == [lindex $best 3] && $slack > [lindex $best 2]))} {
+                set best $result
+            }
+        }
+        set results $tried
         lassign $best kind arg slack over worst
         choice_build $driver $kind $arg
         lassign [choice_figures $driver $load_cells $target] slack2 over2 worst2
