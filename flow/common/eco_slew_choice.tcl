@@ -52,8 +52,21 @@ proc choice_driver {net} {
     return [expr {[llength $drivers] == 1 ? [lindex $drivers 0] : ""}]
 }
 
-# The timer net on a driver pin or port
+# Whether a timer object is a port: the timer has no is_port property on ports, only on pins
+proc choice_is_port {object} {
+    return [string match *_p_Port $object]
+}
+
+# The timer net on a driver pin or port. The timer gives no net of a port, so a port's is found by name
+# through the database.
 proc choice_net {driver} {
+    if {[choice_is_port $driver]} {
+        set bterm [$::block findBTerm [get_full_name $driver]]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            error "eco: no net on port [get_full_name $driver]"
+        }
+        return [get_nets [[$bterm getNet] getName]]
+    }
     return [get_nets -quiet -of_objects $driver]
 }
 
@@ -87,7 +100,7 @@ proc choice_tree {driver load_cells} {
         }
         lappend nets $net
         foreach pin [choice_loads $net $driver] {
-            if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
+            if {[choice_is_port $pin] || [get_property $pin direction] ne "input"} {
                 continue
             }
             set cell [get_cells -of_objects $pin]
@@ -108,7 +121,7 @@ proc choice_tree {driver load_cells} {
 proc choice_figures {driver load_cells target} {
     lassign [choice_tree $driver $load_cells] nets cells
     set pins {}
-    if {![get_property $driver is_port]} {
+    if {![choice_is_port $driver]} {
         set pins [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
     }
     foreach net $nets {
@@ -138,7 +151,7 @@ proc choice_figures {driver load_cells target} {
 # The masters of the driver's cell and of the loads' cells, to take a candidate's resizing back
 proc choice_masters {driver load_cells} {
     set masters {}
-    if {![get_property $driver is_port]} {
+    if {![choice_is_port $driver]} {
         set cell [get_cells -of_objects $driver]
         lappend masters [get_full_name $cell] [get_property $cell ref_name]
     }
@@ -184,8 +197,8 @@ proc choice_build {driver kind arg} {
     switch -- $kind {
         none {}
         buffer {
-            set db [expr {[get_property $driver is_port] ? [sta::sta_to_db_port $driver] : [sta::sta_to_db_pin $driver]}]
-            if {[get_property $driver is_port]} {
+            set db [expr {[choice_is_port $driver] ? [sta::sta_to_db_port $driver] : [sta::sta_to_db_pin $driver]}]
+            if {[choice_is_port $driver]} {
                 set box [[lindex [$db getBPins] 0] getBBox]
             } else {
                 set box [[$db getInst] getBBox]
@@ -200,7 +213,7 @@ proc choice_build {driver kind arg} {
         repair - rebuffer {
             # The driver is held, since a resized cell cannot be taken back here: the timer's own resizing
             # leaves the estimates in a state that the repair commands refuse (EST-0104)
-            set cell [expr {[get_property $driver is_port] ? "" : [get_cells -of_objects $driver]}]
+            set cell [expr {[choice_is_port $driver] ? "" : [get_cells -of_objects $driver]}]
             if {$cell ne ""} {
                 set_dont_touch $cell
             }
@@ -232,7 +245,7 @@ proc choose_slew_repairs {names buffers target guard} {
         }
         set load_cells {}
         foreach pin [choice_loads $net $driver] {
-            if {![get_property $pin is_port]} {
+            if {![choice_is_port $pin]} {
                 lappend load_cells [get_full_name [get_cells -of_objects $pin]]
             }
         }
@@ -261,8 +274,9 @@ proc choose_slew_repairs {names buffers target guard} {
             choice_restore $driver $load_cells $masters
         }
         set floor [expr {min([lindex $results end 2], $guard)}]
+        # Among equals the unrepaired net wins, then the candidates in the order tried
         set best ""
-        foreach result $results {
+        foreach result [concat [lrange $results end end] [lrange $results 0 end-1]] {
             lassign $result kind arg slack over worst
             if {$slack >= $floor
                     && ($best eq "" || $over < [lindex $best 3] || ($over == [lindex $best 3] && $slack > [lindex $best 2]))} {
