@@ -74,7 +74,8 @@ proc choice_net {driver} {
 proc choice_loads {net driver} {
     set loads {}
     foreach pin [get_pins -quiet -of_objects $net] {
-        if {$pin ne $driver} {
+        # The ports come below, as ports; their top-level pins are left out here
+        if {$pin ne $driver && ![get_property $pin is_port]} {
             lappend loads $pin
         }
     }
