@@ -138,25 +138,42 @@ the original constraints. [doc/integration.rst](doc/integration.rst) says how to
 
 Closed: the specification, interface, review and integration documents; the protocol models; the RTL of
 both levels with its testbench, coverage and mutants above their bars at both levels; the slice routed to
-GDS on its 53% outline with SIGNOFF PASS (R-7), setup, hold, data slew and clock slew met at every corner
-and mode, 51.93% utilization, 6.06% SLVT and its four scan chains flushed; the top's scan chains, all 37
-flushed in R-3; channels (11.88 um) and the top's SLVT share (8.72%) in R-3; in R-11's routed top, the
-sign-off deck (no judged marker in 416 of 2,080 windows in the second and third ECO attempts, 4,758 s and
-5,013 s at eight workers; R-3: 28,041 markers in the grid's via stacks) and the routing check (every rule,
-in both attempts); the hand-off views of R-7 and of R-11's third ECO attempt. CI passed 14 of 14 at 13 min 56 s on eight threads (commit
-4d51595), at 44 min 51 s on two threads beside the top's ECO route (commit a25663f), and at 47 min 43 s on
-three threads beside the top's drc and flat timing and the hand-off build (commit 83a9f54, after which
-only documents and records changed). At commit cf14ade, with the dispatch crossbar change, the views' margins
-and the top floorplan check, it passed 16 of 16 in 26 min 9 s on four threads beside two top runs.
+GDS on its 53% outline with SIGNOFF PASS (R-7, R-13 with `--record`, R-15, R-18), setup, hold, data slew and
+clock slew met at every corner and mode, 51.86% utilization and its four scan chains flushed; channels
+(11.88 um) and the top's SLVT share (8.72%) in R-3; in R-16's routed top, the sign-off deck (no judged
+marker in 416 of 2,080 windows), the routing check, the supply grid and the static drop (VDD 1.16%, VSS
+1.40%; slice and top together 1.72% against 2%), the top floorplan check on its placed and final
+databases and the rails check. CI passed 16 of 16 at commit 67ce09b in 22 min 57 s on four threads,
+beside the slice's detailed route, and at commit 5f7751c in 23 min 33 s on four threads beside the top's
+tree stage; after it only the ECO stage's choice script, which CI does not run, and documents changed.
 
-R-11's third ECO attempt (commits 46ac5b4 and d4ac0ca, record in [runs/r11_top.rst](runs/r11_top.rst))
-gave the scan enable a planned hold delay and repaired the nets that the second attempt had left: the
-shift mode's hold from `scan_en` now passes (second attempt -184.1 ps), the ingress ports' hold misses
-on one bit by 1.1 ps (second attempt 80 bits, -7.7 ps), and the data-slew pins at SS fell from 352 to 66. Its sign-off run (`signoff run --only`, every check but
-drc) passed 23 checks, and its drc run passed.
+The top on the mended dispatch crossbar, R-16 (commit a1305d4, runs/r16_top.rst), is the last top that was
+laid out to the end. Before its ECO stage, read on its extraction with the slow corner alone as sign-off
+loads it, it missed setup by -34.6 ps at the ingress 0 port registers, and the dispatch-ready paths read
++32.6 ps. Its ECO stage's slew repair then split long nets on those paths into chains of small repeaters,
+and its setup repair, which keeps them, ended at -77.2 ps on its estimate; the setup repair also resized a
+hold buffer on the fast corner's worst hold path after the hold repair. So R-16 signs off worse than R-11,
+the last top on the RTL before the dispatch change (setup -13.6 ps and flat timing -34.85 ps, hold
+-4.0 ps, 66 slew pins at SS, 15 clock pins over 40 ps), and every one of its misses stands in
+[signoff/pending](signoff/pending).
+
+The ECO stage is mended in two steps. Commit 341644f repairs hold after setup, and gave each slew-missing
+net within 100 ps of a setup miss one BUFx12f beside its driver; R-17 ran that stage on R-16's route, but
+its results were lost with the machine before they were read (runs/r17_top_eco.rst). Commit 51121e0
+repairs each such net by choice instead (`flow/common/eco_slew_choice.tcl`): every candidate (nothing,
+one buffer of three sizes, repair_design on the net alone, the timer-driven rebuffering) is built, timed
+and taken back, and the one with the fewest pins over 48 ps that keeps the net's setup slack is built
+again. No top has run through it yet.
+
+R-18 (runs/r18_top.rst) builds both levels again on a new machine, from commit 341644f for the slice and
+9cf5a8a for the top. Its slice signed off again with R-13's figures (SIGNOFF PASS, setup +107.66 ps, hold
++6.04 ps). Its top repeats R-16 through the stages read so far, and was stopped in its tree stage's timing repair.
+The last finished layout of the top therefore stays R-16, of commit a1305d4.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
+* the top's setup, hold, data slew, clock slew, port skew and clock trunk layers, at R-16's figures above
+  and in the targets table, until a top built with the mended ECO stage is signed off;
 * the slices' shift-mode checks at the top: the top's sign-off times the slices in its shift mode by their
   functional views, which hold `scan_en` at 0 and have no check on it. The slice's shift-mode views are
   built (`build/amm_slice/final_views/shift/`) and feed the top's shift-mode hand-off model, but sign-off
@@ -164,65 +181,17 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 * the slice's clock trunk layers: 55 segments off M5-M6 in R-13, the slice of record, the longest 3.55 um
   of M2 (R-7: 134). R-13 passes every other check of `signoff run --record` and every other project
   check on the slice (clock slew, scan shift, utilization, SLVT share, rails);
-* the routed top (R-11, third ECO attempt): setup -13.6 ps on 18 endpoints and -19.7 ps at `scan_out[20]`,
-  hold -4.0 ps at FF on two endpoints, 66 data-slew pins over 60 ps at SS (20 of them on nets that the
-  constraints hold by case analysis on slice pins, which the ECO's slew repair does not lift), 15 clock
-  pins over 40 ps, port skew 121.9 ps (the clock-gate skew pass's delay on the four dispatch load gates),
-  197 trunk segments off M6-M7, and 28 supply pins of the scan-enable chain on no net, so that sign-off's
-  grid check fails and its IR check cannot run. The ECO stage is fixed for the last (commit faadc59) and
-  now lifts case analysis on pins for its slew repair (932e8fd); neither has run in a whole ECO yet;
-* the top's VSS drop, 2.57% in R-11's second ECO attempt, on the two rails next to the slices that pdngen
-  leaves without vias for 86.4 um (`make check-rails-top` fails R-11). With the rows 1.3 um clear of the
-  slices (commit b361f20), R-12's floorplan joins every rail within 10.80 um (`make check-rails-top`
-  passes); no top with it has been routed yet;
-* port skew and the clock gates' enables: the skew pass keeps port registers within 42 ps of the mean
-  (b361f20), and since commit 94036e9 every clock gate whose registers lie more than 40 um apart is split
-  by location before the tree. R-14's tree stage ended at setup -58.2 ps on 98 endpoints, with the
-  dispatch load gates' enables at -36.1 ps and better (R-13: -112.4 ps) and hold at -3.9 ps with 2,524
-  buffers (R-13: 5,157). Its worst paths are the completion port 0 entry gates' enables, fed from the
-  north edge through ten buffers, and the request crossbar's spine data from `req_valid`. The west-edge
-  synchronizer first stages stay late: the reset synchronizer at +75.8 ps in R-14's tree, which
-  `flow/common/port_register_pull.tcl` (commit cb4ff2c, after R-14) takes to +19.7 ps on the same
-  database, and in the placement trial T-4 the register port's request synchronizer at +104.1 ps, which
-  taking buffers out of its run cannot take in without breaking the clock slew
-  (runs/t3_top_tree_trials.rst). The pass now also moves a late register's branch up to four levels up
-  the tree, within the clock slew and the port room on the early side. Global placement and the
-  placement repair now time each clock gate's enable 250 ps early (`flow/amm_top/gate_latency.tcl`).
-  R-15 is the first top run with both: on the routed slice's views its tree stage ended at setup -26.9 ps
-  (EnTNS -187.8 ps on 31 endpoints, the completion entry gates' enables) and hold -5.5 ps with 3,472
-  buffers, and two dispatch landing registers stay 81 to 84 ps after the mean. Its global route ended at
-  -43.6 ps without overflow, and its detailed route without violations. Read on its extraction before any
-  ECO, it misses setup by -19.2 ps at SS on 11 endpoints behind the dispatch readies and hold by -9.7 ps at
-  FF (runs/r15_release.rst);
-* the top on the mended dispatch crossbar (R-16, runs/r16_top.rst), on the slice views with derate
-  margins, routed without violations and through its ECO stage. Its sign-off run (every check but drc and
-  record, and drc in a run of its own): 24 groups pass with drc, grid and IR drop among them (VSS 1.40%);
-  open are setup -82.1 ps at SS on 204 endpoints behind the dispatch readies and the request crossbar's
-  spine, hold -7.1 ps at SS and -4.6 ps at FF on 3 and 5 endpoints, port skew 63.0 ps against 62.5 ps on
-  2 registers, and 102 slew pins at SS. The setup miss comes from the ECO stage's slew repair, which built
-  wire-buffer chains on the dispatch-ready paths (+32.6 ps there before the ECO); that is not yet mended.
-  Flat timing reads the same slacks as sign-off;
-* the top's flat timing with R-7's slices beneath R-11's third ECO attempt (`make flat-timing-all`, with
-  the port budgets from the top's hand-off SDC since commit 2c5369d): setup -34.85 ps at SS from the
-  register port into slice 3 (`u_slice3/u_regs.wdata_in[20]`; the top's sign-off reads +0.1 ps at that
-  slice pin on the slice's timing model, whose setup and hold values left the slice's own clock insertion
-  and input paths underated; the views now add those derate margins, 29.5 to 31.3 ps at that pin at SS on
-  R-15's views, and no top has been timed on them yet) and -22.3 ps at `scan_out[20]`, hold -3.98 ps at FF as in
-  sign-off. The flat run's earlier port-path misses (-24.9 ps from `dispatch1_ready`) came from its own
-  reference for the port budgets, which took in the slices' registers; and the IR split, which misses
-  with the top's VSS drop.
+* the top's scan flush and hand-off views, which were not run on R-16; the hand-off views of record are
+  R-11's, on the RTL before the dispatch crossbar change;
+* the top's record row: no sign-off run of the top has been made with `--record`.
 
-Run time: R-11's detailed route took 2 h 59 min at 13 threads, its third ECO attempt 10,892 s (the route
-of 3,556 changed and 1,288 ruled nets: 7,666 violations after the first iteration, none after the fifth),
-its final stage 1,011 s, and its sign-off run without drc 3,036 s at five workers. R-12's tree stage took
-5,814 s (its repair session 1 h 18 min), R-14's 5,553 s (1 h 13 min). A whole top run with its ECO and sign-off still does not fit a
-working session. The slice from a clean checkout took 10,818 s to its views (R-13: 7,352 s to the route, 3,466 s for ECO,
-final and views) and its sign-off run
-1,650 s at four workers.
+Run time: a top from synthesis to its final stage takes about seven hours on this machine at the flow's
+thread counts (R-16: synthesis to placement 948 s, tree stage 7,806 s, global route 6,158 s, detailed route 5,177 s at
+13 threads, ECO stage 5,636 s, final stage 642 s), and its sign-off about an hour (every check but drc
+1,615 s at nine workers, drc 3,190 s at six beside it). The slice takes two to three hours to GDS and its
+views (R-15: 8,073 s to GDS; R-18: 10,232 s beside other runs), and its sign-off run about 26 minutes at four workers. A whole build of both levels with the top's sign-off therefore does not fit one working session, and a
+build without the last build folder starts from the slice's synthesis.
 
-Release 1.0 has not been made. R-13, the build for it, has its slice built and signed off from a clean
-checkout. Its top was built again from the tree stage as R-14 (setup -58.2 ps, hold -3.9 ps after the
-tree), whose global route stopped in the stage's slew repair. R-15 routed the top with the current flow
-on the RTL before the dispatch crossbar change, and R-16, on the mended RTL, is routed and signed off with the misses above. Once the top is built, `make signoff SIGNOFF_ARGS=--record` at the
-release commit runs the sign-off of both levels, the hand-off and the project's own checks on it, and the
-README will then name that commit and the block's state.
+Release 1.0 has not been made. Once the top is built and signed off, `make signoff SIGNOFF_ARGS=--record`
+at the release commit runs the sign-off of both levels, the hand-off and the project's own checks on it,
+and the README will then name that commit and the block's state.
