@@ -58,7 +58,8 @@ The tree stage's first session took 1,605 s (R-16: 1,201 s). Its figures are R-1
 pass found 22 port registers late, took one buffer out and moved no branch, and left the 1,431 port
 registers -60.8 to +52.7 ps from the mean; the repair session's timing repair began on 723 endpoints.
 The timing repair had reached -81.6 ps at its 320th iteration (EnTNS -11,867 ps, 723 endpoints) at
-05:54, and was still running when the run was stopped; the next run of the make starts the tree stage
+05:54 and -56.2 ps at its 1,150th (EnTNS -6,050 ps) at 07:02, and was still running when the run was
+stopped (R-16's repair ended at -54.1 ps); the next run of the make starts the tree stage
 again from the placed database, whose stamps stand.
 
 Trials of the ECO choice

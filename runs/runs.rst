@@ -58,7 +58,7 @@ R-16   amm_top     ECO, sign-off        -82.1        -3,811     -7.1    0       
 T-7    amm_top     ECO slew trials      -48.7 (est)  n/a        n/a     n/a       n/a   on R-16's route; 87 slew pins
 R-17   amm_top     ECO, final           -48.7 (est)  n/a        +9.6    n/a       n/a   one BUFx12f; lost unread
 R-18   amm_slice   GDS, SIGNOFF PASS    +107.7       0          +6.0    0         0     new machine; equals R-13
-R-18   amm_top     tree, stopped        -81.6 (rep)  n/a        n/a     n/a       n/a   placed +0.75; as R-16 so far
+R-18   amm_top     tree, stopped        -56.2 (rep)  n/a        n/a     n/a       n/a   placed +0.75; as R-16 so far
 =====  ==========  ===================  ===========  =========  ======  ========  ====  =========================
 
 Records: `M-1 <m1_protocol_models.rst>`_, `B-1 <b1_latency.rst>`_, `B-2 <b2_reset_gating.rst>`_,
