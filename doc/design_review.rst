@@ -64,7 +64,7 @@ the four later gets to leave in order once the channel is freed. It counts 3,000
        and completions no longer go first. A completion yields the issue slot to releases and requests
        for at most two cycles, and goes first at once when its slice holds two completions.
      - ``+test=workload`` (latency 10 cycles), ``+test=one_slice`` (1,000 requests per 1,000 cycles, and
-       666.7 with completions)
+       666.7 with completions; the run fails below two thirds of the cycles less eight slots)
    * - E1
      - Completion credits reset to full, so a completion is taken while the port is in reset, and one taken
        during clearing reads an uncleared window state. A completion from before a reset frees a new

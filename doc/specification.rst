@@ -728,7 +728,10 @@ requests paired in this way (seed 1) measured 10 to 12 cycles: 2,144 requests to
 The one-slice figures are taken over 600 cycles. The run after a wake starts its measurement once the
 atomics that the wake released have left. Each window that a wake releases takes two issue slots of its
 slice, a probe and a release. With puts, a completion that has waited two cycles takes the issue slot (see
-`Issue order`_), so the slice issues two requests and then one completion.
+`Issue order`_), so the slice issues two requests and then one completion. The one_slice run fails when
+the puts take fewer than two thirds of the 600 cycles, less eight issue slots for the window's edges. A
+slice that holds two completions lets them go first at once, so a top that sends a slice more completions
+than its two credits allow takes issue slots from its requests, and this measurement falls.
 
 Clocks and test
 ===============

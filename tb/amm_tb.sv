@@ -17,6 +17,8 @@ module amm_tb;
   localparam real SLICE_PER_KCYCLE = 1000.0;
   localparam int  LATENCY_LIMIT = 12;
   localparam int  SLOT_SLACK = 8;
+  // the least share of cycles in which one slice dispatches a put while their completions press
+  localparam real PUT_SHARE = 2.0 / 3.0;
 
   // timing rules, in core edges after the first edge that sees core_rst_n low
   localparam int READY_LAG = 3;
@@ -1624,17 +1626,24 @@ module amm_tb;
     $display("FIGURE random_requests_per_kcycle %0.1f", rate);
   endtask
 
-  task automatic measure_one_slice(string what, output real rate);
+  // Measure the dispatches of one slice over 600 cycles, after 100 cycles of warm-up. The run fails when
+  // they fill less than least_share of the cycles, within SLOT_SLACK issue slots at the window's edges.
+  task automatic measure_one_slice(string what, real least_share, output real rate);
     longint first;
     longint start_count;
+    longint dispatched;
     generate_on = 1;
     core_cycles(100);
     first = cycle;
     start_count = dispatched_total;
     core_cycles(600);
-    rate = 1000.0 * real'(dispatched_total - start_count) / real'(cycle - first);
+    dispatched = dispatched_total - start_count;
+    rate = 1000.0 * real'(dispatched) / real'(cycle - first);
     generate_on = 0;
     $display("one_slice: %s, %0.1f dispatches per 1000 cycles", what, rate);
+    if (real'(dispatched) < least_share * real'(cycle - first) - real'(SLOT_SLACK))
+      fail($sformatf("one_slice: %s: %0d dispatches in %0d cycles, fewer than %0.3f of the cycles less %0d",
+                     what, dispatched, cycle - first, least_share, SLOT_SLACK));
     drain(4000);
   endtask
 
@@ -1823,7 +1832,11 @@ module amm_tb;
       measure_shared_round(round);
     end
 
-    // measure slice 0 with puts and their completions
+    // Measure slice 0 with puts and their completions, which come back faster than the slice takes
+    // them. A completion yields the issue slot to requests for two cycles and then goes first, so the
+    // slice issues two requests and then one completion. A top that lands more completions on the slice
+    // than its two credits allow fills the slice's completion FIFO, whose completions then go first at
+    // once and take the requests' slots.
     pattern = ONE_SLICE;
     one_slice = 0;
     windows_per_slice = 2;
@@ -1831,7 +1844,7 @@ module amm_tb;
     set_mix(100, 0, 0, 0);
     auto_least = 2;
     auto_delay = 6;
-    measure_one_slice("puts with their completions", loaded);
+    measure_one_slice("puts with their completions", PUT_SHARE, loaded);
 
     // Load each slice in turn with atomics that meet on two words, fences, ordered puts and
     // completions, so that probes wait behind requests while completions press.
