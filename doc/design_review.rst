@@ -9,7 +9,8 @@ flow runs of the closure work.
 
 All twelve testbench runs (workload, random, one_slice, order, errors, core_reset, reg_reset, min_resets,
 full, registers, slices and dispatch_stall) pass in the bench group of the sign-off run of ``amm_top``
-(``signoff run signoff/amm_top.toml --only bench`` at commit a1305d4). Rows B1, B2 and B4 are covered by
+(``signoff run signoff/amm_top.toml --only lock,design,bench,mutants,coverage`` at commit 61339ee, run
+X-2). Rows B1, B2 and B4 are covered by
 flow runs, not by the testbench.
 
 The dispatch_stall run holds one dispatch channel with a get of one slice, queues four more gets of that
