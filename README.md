@@ -143,9 +143,9 @@ clock slew met at every corner and mode, 51.86% utilization and its four scan ch
 (11.88 um) and the top's SLVT share (8.72%) in R-3; in R-16's routed top, the sign-off deck (no judged
 marker in 416 of 2,080 windows), the routing check, the supply grid and the static drop (VDD 1.16%, VSS
 1.40%; slice and top together 1.72% against 2%), the top floorplan check on its placed and final
-databases and the rails check. CI passed 16 of 16 at commit 67ce09b in 22 min 57 s on four threads,
-beside the slice's detailed route, and at commit 5f7751c in 23 min 33 s on four threads beside the top's
-tree stage; after it only the ECO stage's choice script, which CI does not run, and documents changed.
+databases and the rails check. CI passed 16 of 16 at commit 61339ee in 18 min 50 s on six threads, for
+its first four minutes beside a run of the top's function groups on eight; after it only records and
+documents changed.
 
 The top on the mended dispatch crossbar, R-16 (commit a1305d4, runs/r16_top.rst), is the last top that was
 laid out to the end. Before its ECO stage, read on its extraction with the slow corner alone as sign-off
