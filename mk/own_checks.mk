@@ -146,6 +146,13 @@ check-channels:
 check-ir-split:
 	$(OWN_PYTHON) scripts/check_targets.py ir-split $(OWN_SLICE_SIGNOFF)/report.json $(OWN_TOP_SIGNOFF)/report.json
 
+# The top's ECO stage against the routed database that it starts from: no setup or hold slack that ends below
+# zero and below its figure before the stage (scripts/check_eco_figures.py, on the stage's 5_4_eco_figures.tsv)
+OWN_TOP_ECO_FIGURES ?= $(BUILD)/amm_top/reports/asap7/amm_top/base/5_4_eco_figures.tsv
+.PHONY: check-eco-top
+check-eco-top:
+	$(OWN_PYTHON) scripts/check_eco_figures.py --figures $(OWN_TOP_ECO_FIGURES)
+
 # Keep-out and pin sides of the placed and the routed top, each reported before failing
 .PHONY: check-floorplan-top
 check-floorplan-top:

@@ -16,7 +16,7 @@ amm_top_ARGS = NUM_CORES=8 PLATFORM_TCL=flow/common/session.tcl SLICE_VIEWS=$(ab
 amm_top_ARGS.route = NUM_CORES=13
 amm_top_ARGS.eco = NUM_CORES=13 HOLD_SLACK_MARGIN=10 ECO_PLANNED_DELAY_TCL=flow/amm_top/eco_scan_enable.tcl \
     ECO_SLEW_CRITICAL_SLACK=100 ECO_SLEW_CHOICE_BUFFERS='BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL' \
-    ECO_SLEW_CHOICE_TARGET=48 ECO_SLEW_CHOICE_GUARD=10 ECO_HOLD_AFTER_SETUP=1
+    ECO_SLEW_CHOICE_TARGET=48 ECO_SLEW_CHOICE_GUARD=10 ECO_SETUP_MARGIN=20 ECO_HOLD_AFTER_SETUP=1
 
 # The ECO stage repairs hold to 10 ps inside the limit, as the slice's stages do: on R-11's top its repair
 # ended at +0.072 ps on the placement estimate of the nets it built, and the extraction after the route read
@@ -26,12 +26,14 @@ amm_top_ARGS.eco = NUM_CORES=13 HOLD_SLACK_MARGIN=10 ECO_PLANNED_DELAY_TCL=flow/
 # constraints, holding scan_en at 0, do not time.
 #
 # The ECO stage repairs the slew of each net on a path within 100 ps of a setup miss by choice, one net at a
-# time (choose_slew_repairs in flow/common/eco.tcl, which gives the figures of R-16's top behind it): of
-# nothing, one buffer beside the net's driver (a cell or an input port) of each of the three cells named,
-# repair_design's repair of the net alone and the timer-driven rebuffering, it builds the one that leaves
-# the fewest pins over 48 ps (the 60 ps limit less the repairs' 20% margin) without taking the net's setup
-# slack below its own or below 10 ps. It repairs hold after setup. These settings count in the ECO stage's
-# manifest only; the slice's ECO stage, given none of them, runs as before.
+# time (choose_slew_repairs in flow/common/eco_slew_choice.tcl, which gives the trials on R-16's routed top
+# that led to it): of nothing, one buffer beside the net's driver (a cell or an input port) of each of the
+# three cells named, repair_design's repair of the net alone and the timer-driven rebuffering, it builds the
+# one that leaves the fewest pins over 48 ps (the 60 ps limit less the repairs' 20% margin) without taking the
+# net's setup slack below its own or below 10 ps. Setup is then repaired to 20 ps of slack, and every net
+# still over a limit gets the same choice on the slack that leaves it (flow/common/eco.tcl says why). Setup
+# is repaired once more where it misses, and hold last. These settings count in the ECO stage's manifest
+# only; the slice's ECO stage, given none of them, runs as before.
 
 # The tree stage's timing repair keeps 20 ps of setup slack, which its hold repair also leaves to every
 # path it delays. On R-12 the tree stage ended at -41.3 ps with hold buffers of up to 122 ps (HB4) placed on

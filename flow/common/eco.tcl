@@ -58,8 +58,11 @@ proc report_figures {when} {
         set count [regexp -all {VIOLATED} [read $handle]]
         close $handle
         incr misses $count
+        set setup [worst_slack -max -scene $corner]
+        set hold [worst_slack -min -scene $corner]
+        set ::figures($when,$corner) [list $count $setup $hold]
         puts [format "eco: %s, %s corner: %d slew pins over the limit, worst setup %.1f ps, worst hold %.1f ps" \
-            $when $corner $count [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+            $when $corner $count $setup $hold]
     }
     puts [format "eco: %s: %d capacitance and %d fanout misses" $when \
         [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
@@ -257,15 +260,24 @@ if {$misses_before > 0 || $cap_misses > 0} {
     # before the hold on the scan enable is lifted (lifted, the scan-enable paths read -4.8 ns at the
     # functional period). Such a net gets its repair by choice (choose_slew_repairs), with that hold back in
     # place, after the other nets.
+    if {[env_var_exists_and_non_empty ECO_SLEW_CHOICE_BUFFERS]} {
+        source flow/common/eco_slew_choice.tcl
+        set ::choice_count 0
+    }
     if {[env_var_exists_and_non_empty ECO_SLEW_CRITICAL_SLACK]} {
+        if {![info exists ::choice_count]} {
+            error "eco: ECO_SLEW_CRITICAL_SLACK is set without the slew choice (ECO_SLEW_CHOICE_BUFFERS)"
+        }
         set critical_nets {}
         foreach name $repair_nets {
             if {[net_setup_slack $name] < $::env(ECO_SLEW_CRITICAL_SLACK)} {
                 lappend critical_nets $name
             }
         }
-        puts "eco: [llength $critical_nets] of the nets lie on paths within $::env(ECO_SLEW_CRITICAL_SLACK) ps\
-            of a setup miss"
+        # A net of the clock tree is never rebuffered here; repair_design, which the other nets get, leaves it
+        set critical_nets [choice_data_nets $critical_nets]
+        puts "eco: [llength $critical_nets] of the nets, none of the clock tree, lie on paths within\
+            $::env(ECO_SLEW_CRITICAL_SLACK) ps of a setup miss"
     }
     set held [case_objects $::env(RESULTS_DIR)/5_1_grt.sdc]
     lift_case $held
@@ -306,8 +318,6 @@ if {$misses_before > 0 || $cap_misses > 0} {
     }
     restore_case $held
     if {[info exists critical_nets] && [llength $buffered] > 0} {
-        source flow/common/eco_slew_choice.tcl
-        set ::choice_count 0
         set taken [choose_slew_repairs $buffered $::env(ECO_SLEW_CHOICE_BUFFERS) $::env(ECO_SLEW_CHOICE_TARGET) \
             $::env(ECO_SLEW_CHOICE_GUARD)]
         puts "eco: [llength $buffered] critical nets repaired by choice: $taken"
@@ -316,16 +326,10 @@ if {$misses_before > 0 || $cap_misses > 0} {
     puts "eco: no slew or capacitance miss, no repair of either"
 }
 
-# A level's own planned delays, which the loaded constraints do not time (the top's scan enable:
-# flow/amm_top/eco_scan_enable.tcl). Its cells count as added below, so they are legalized and routed.
-if {[env_var_exists_and_non_empty ECO_PLANNED_DELAY_TCL]} {
-    puts "eco: planned delays from $::env(ECO_PLANNED_DELAY_TCL)"
-    source $::env(ECO_PLANNED_DELAY_TCL)
-}
-
 # Repair hold where it misses, and setup where it misses, keeping the buffers that repair_design has just
 # inserted. On R-4's slice, setup repair otherwise removed two of them first, on scan-enable paths that only
 # the flow's own mode times at the functional period, and the slew they had mended came back at 104.9 ps.
+# A margin given, setup is repaired up to that many ps of slack.
 proc repair_hold {} {
     if {[worst_slack -min] < 0} {
         puts "eco: repairing hold"
@@ -335,11 +339,49 @@ proc repair_hold {} {
         repair_timing_helper -hold
     }
 }
-proc repair_setup {} {
-    if {[worst_slack -max] < 0} {
-        puts "eco: repairing setup"
-        repair_timing_helper -setup -skip_buffer_removal
+proc repair_setup {{margin 0}} {
+    if {[worst_slack -max] < $margin} {
+        if {$margin > 0} {
+            puts "eco: repairing setup to $margin ps"
+            repair_timing_helper -setup -skip_buffer_removal -setup_margin $margin
+        } else {
+            puts "eco: repairing setup"
+            repair_timing_helper -setup -skip_buffer_removal
+        }
     }
+}
+
+# With ECO_SETUP_MARGIN set, the nets that the choice left over a limit get a second choice, on the slack that
+# a setup repair to that margin leaves them. The choice's guard keeps the slack of a net's paths where they
+# have none to spend: on R-18's placed top it left the slew misses of 12 of 20 nets on paths at +0.7 to
+# +18.0 ps, where every candidate that mended them cost slack (runs/r18_top.rst). The setup repair to the
+# margin gives such paths slack by sizing and threshold swaps, which the second choice may then spend down to
+# its guard. The second choice takes every net over a limit on the estimate of that moment, so a net that a
+# repair of the first pass left over one is taken as well; it runs before the planned delays below, whose
+# chain it must not rebuffer.
+if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
+    if {![env_var_exists_and_non_empty ECO_SLEW_CHOICE_BUFFERS]} {
+        error "eco: ECO_SETUP_MARGIN is set without the slew choice (ECO_SLEW_CHOICE_BUFFERS)"
+    }
+    if {![info exists ::choice_count]} {
+        source flow/common/eco_slew_choice.tcl
+        set ::choice_count 0
+    }
+    repair_setup $::env(ECO_SETUP_MARGIN)
+    if {[report_figures margin] > 0 || [sta::max_capacitance_violation_count] > 0} {
+        set second [choice_data_nets [missing_nets margin]]
+        set taken [choose_slew_repairs $second $::env(ECO_SLEW_CHOICE_BUFFERS) $::env(ECO_SLEW_CHOICE_TARGET) \
+            $::env(ECO_SLEW_CHOICE_GUARD)]
+        puts "eco: [llength $second] nets over a limit after the setup repair to $::env(ECO_SETUP_MARGIN) ps,\
+            repaired by choice: $taken"
+    }
+}
+
+# A level's own planned delays, which the loaded constraints do not time (the top's scan enable:
+# flow/amm_top/eco_scan_enable.tcl). Its cells count as added below, so they are legalized and routed.
+if {[env_var_exists_and_non_empty ECO_PLANNED_DELAY_TCL]} {
+    puts "eco: planned delays from $::env(ECO_PLANNED_DELAY_TCL)"
+    source $::env(ECO_PLANNED_DELAY_TCL)
 }
 
 # With ECO_HOLD_AFTER_SETUP set, setup is repaired first, so that the hold repair, which keeps setup slack,
@@ -548,3 +590,26 @@ extract $::env(OBJECTS_DIR)/5_4_eco_repaired.spef
 annotate $::env(OBJECTS_DIR)/5_4_eco_repaired.spef
 set misses_after [report_figures after]
 puts "eco: slew pins over the limit went from $misses_before to $misses_after, summed over the corners"
+
+# The stage may not leave setup or hold worse than the routed database that it starts from. Each corner's
+# figures on the two extractions go to 5_4_eco_figures.tsv, which scripts/check_eco_figures.py judges
+# (make check-eco-top): a slack that ends below zero and below its figure before the stage is a miss.
+set handle [open $::env(REPORTS_DIR)/5_4_eco_figures.tsv w]
+puts $handle "when\tcorner\tslew_pins\tsetup_ps\thold_ps"
+foreach when {before after} {
+    foreach corner $::env(CORNERS) {
+        lassign $::figures($when,$corner) count setup hold
+        puts $handle [format "%s\t%s\t%d\t%.2f\t%.2f" $when $corner $count $setup $hold]
+    }
+}
+close $handle
+foreach corner $::env(CORNERS) {
+    foreach kind {setup hold} index {1 2} {
+        set before [lindex $::figures(before,$corner) $index]
+        set after [lindex $::figures(after,$corner) $index]
+        if {$after < 0 && $after < $before} {
+            puts [format "eco: %s at the %s corner is worse after the stage: %.1f ps against %.1f ps before" \
+                $kind $corner $after $before]
+        }
+    }
+}

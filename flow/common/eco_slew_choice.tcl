@@ -36,6 +36,29 @@
 # +25.7 and +24.0 ps with 5 and 19 pins over; one BUFx12f read +16.8 and +24.3 ps, and repair_design on the
 # net alone -4.9 and -44.9 ps.
 
+# The named nets that carry no clock: a net belongs to the clock tree where the timer finds a clock at any of
+# its pins. The slew choice never rebuffers the tree. A name that the timer does not find once stops the stage.
+proc choice_data_nets {names} {
+    set data {}
+    foreach name $names {
+        set nets [get_nets -quiet $name]
+        if {[llength $nets] != 1} {
+            error "eco: net $name matches [llength $nets] nets in the timer"
+        }
+        set clock 0
+        foreach pin [get_pins -quiet -of_objects $nets] {
+            if {[sta::is_clock $pin]} {
+                set clock 1
+                break
+            }
+        }
+        if {!$clock} {
+            lappend data $name
+        }
+    }
+    return $data
+}
+
 # The driver pin (a cell output or an input port) of a timer net, or "" where it has none or several
 proc choice_driver {net} {
     set drivers {}
@@ -199,8 +222,12 @@ proc choice_build {driver kind arg} {
         none {}
         buffer {
             set db [expr {[choice_is_port $driver] ? [sta::sta_to_db_port $driver] : [sta::sta_to_db_pin $driver]}]
+            # Beside a port's pin, a block's pin (a slice's output: the block's middle is no place for a
+            # buffer) or a standard cell
             if {[choice_is_port $driver]} {
                 set box [[lindex [$db getBPins] 0] getBBox]
+            } elseif {[[[$db getInst] getMaster] isBlock]} {
+                set box [$db getBBox]
             } else {
                 set box [[$db getInst] getBBox]
             }
