@@ -11,7 +11,8 @@
 # date alone never reruns anything, and ORFS's own date checks are bypassed by its do- targets.
 
 PYTHON ?= $(or $(PYTHON_EXE),python3)
-ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/common/stages.mk -f flow/amm_top/tree.mk
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/common/stages.mk -f flow/amm_top/tree.mk \
+    -f flow/common/eco_rounds.mk
 ORFS_STAGES = synth floorplan globalplace place cts grt route eco final
 
 # ORFS steps, the setting group and the result of each stage. A level may give a stage steps of its own as

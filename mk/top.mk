@@ -16,7 +16,7 @@ amm_top_ARGS = NUM_CORES=8 PLATFORM_TCL=flow/common/session.tcl SLICE_VIEWS=$(ab
 amm_top_ARGS.route = NUM_CORES=13
 amm_top_ARGS.eco = NUM_CORES=13 HOLD_SLACK_MARGIN=10 ECO_PLANNED_DELAY_TCL=flow/amm_top/eco_scan_enable.tcl \
     ECO_SLEW_CRITICAL_SLACK=100 ECO_SLEW_CHOICE_BUFFERS='BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL' \
-    ECO_SLEW_CHOICE_TARGET=48 ECO_SLEW_CHOICE_GUARD=10 ECO_SETUP_MARGIN=20 ECO_HOLD_AFTER_SETUP=1
+    ECO_SLEW_CHOICE_TARGET=48 ECO_SLEW_CHOICE_GUARD=10 ECO_SETUP_MARGIN=20 ECO_HOLD_AFTER_SETUP=1 ECO_ROUNDS=2
 
 # The ECO stage repairs hold to 10 ps inside the limit, as the slice's stages do: on R-11's top its repair
 # ended at +0.072 ps on the placement estimate of the nets it built, and the extraction after the route read
@@ -34,6 +34,12 @@ amm_top_ARGS.eco = NUM_CORES=13 HOLD_SLACK_MARGIN=10 ECO_PLANNED_DELAY_TCL=flow/
 # still over a limit gets the same choice on the slack that leaves it (flow/common/eco.tcl says why). Setup
 # is repaired once more where it misses, and hold last. These settings count in the ECO stage's manifest
 # only; the slice's ECO stage, given none of them, runs as before.
+#
+# Each repair is judged on placement estimates of the nets that it builds, and the stage's own extraction
+# of the repaired database reads them otherwise: on R-16's top the setup repair stopped at -77.2 ps on its
+# estimate and the extraction after the route read -84.1 ps. So where the extraction after the route reads
+# a corner's setup or hold below zero and below its figure before the stage, a second round repairs setup
+# and hold alone on that extraction, and routes and extracts again (ECO_ROUNDS, flow/common/eco_rounds.mk).
 
 # The tree stage's timing repair keeps 20 ps of setup slack, which its hold repair also leaves to every
 # path it delays. On R-12 the tree stage ended at -41.3 ps with hold buffers of up to 122 ps (HB4) placed on
@@ -47,12 +53,13 @@ amm_top_FILES.floorplan = constraints/amm_top.func.sdc flow/common/longlife.tcl 
     flow/common/stages.mk flow/common/session.tcl flow/amm_top/outline.tcl
 
 amm_top_FILES.grt = flow/common/clock_layers.tcl flow/common/clock_trunk_nets.tcl
-amm_top_FILES.eco = flow/amm_top/eco_scan_enable.tcl flow/common/eco_slew_choice.tcl
+amm_top_FILES.eco = flow/amm_top/eco_scan_enable.tcl flow/common/eco_slew_choice.tcl flow/common/eco_rounds.mk
 amm_top_FILES.cts = constraints/amm_top.func.sdc flow/common/longlife.tcl /opt/signoff/sdc.tcl flow/common/clock_repair.tcl flow/common/scan_reorder.tcl \
     flow/common/clock_gate_skew.tcl flow/common/port_register_pull.tcl flow/amm_top/tree_repair.tcl flow/amm_top/tree.mk
 
 # The tree stage repairs timing in a second session (flow/amm_top/post_cts.tcl says why)
 amm_top_STEPS.cts = do-4_1_cts do-tree-repair do-4_cts
+amm_top_STEPS.eco = do-eco do-eco-rounds
 
 $(eval $(call orfs_block,amm_top))
 

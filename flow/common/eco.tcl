@@ -7,15 +7,22 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # (below): they count the port budgets from the register whose clock arrives nearest the mean
 # (at_mean_arrival), chosen when they are read, and the written SDC of the stages before names the one
 # chosen on the placement estimate after the tree. Sign-off chooses it on the extracted layout.
+#
+# With ECO_STEP=round (and ECO_ROUND, the round's number from 2), a further round starts from the repaired
+# database that the round before it wrote, on that round's extraction, and repairs setup and hold alone where
+# a corner's slack is below zero and below its figure before the stage; where none is, it changes nothing.
 set step $::env(ECO_STEP)
-if {$step ni {extract repair}} {
+if {$step ni {extract repair round}} {
     error "eco: unknown step $step"
+}
+if {$step eq "round" && ![regexp {^[2-9]$} [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : ""}]]} {
+    error "eco: a further round needs ECO_ROUND, its number from 2 to 9"
 }
 set empty $::env(RESULTS_DIR)/5_4_eco_empty_$step.sdc
 set handle [open $empty w]
 puts $handle "# No constraints: flow/common/eco.tcl reads them once the extraction is annotated"
 close $handle
-load_design 5_3_fillcell.odb [file tail $empty]
+load_design [expr {$step eq "round" ? "5_route.odb" : "5_3_fillcell.odb"}] [file tail $empty]
 file delete $empty
 set block [ord::get_db_block]
 
@@ -160,14 +167,75 @@ proc net_pins {} {
     return $pins
 }
 
-annotate $routed_spef
+# The figures of each corner before the stage, read back from the figures file that the repair step wrote
+# (the format that it writes below), into ::figures(before,CORNER). A line that this does not read, or a
+# corner without its figures, stops the stage.
+set figures_file $::env(REPORTS_DIR)/5_4_eco_figures.tsv
+proc read_figures_before {file} {
+    set handle [open $file]
+    set lines [split [string trimright [read $handle] \n] \n]
+    close $handle
+    if {[lindex $lines 0] ne "when\tcorner\tslew_pins\tsetup_ps\thold_ps"} {
+        error "eco: $file has no header"
+    }
+    foreach line [lrange $lines 1 end] {
+        if {![regexp {^(before|after)\t(\w+)\t(\d+)\t(-?\d+\.\d+)\t(-?\d+\.\d+)$} $line -> when corner count setup hold]} {
+            error "eco: unparsed line in $file: $line"
+        }
+        if {$when eq "before"} {
+            set ::figures(before,$corner) [list $count $setup $hold]
+        }
+    }
+    set misses 0
+    foreach corner $::env(CORNERS) {
+        if {![info exists ::figures(before,$corner)]} {
+            error "eco: $file has no figures before the stage for the $corner corner"
+        }
+        incr misses [lindex $::figures(before,$corner) 0]
+    }
+    return $misses
+}
+
+# The slacks of the figures read at WHEN that are below zero and below their figures before the stage, each
+# as a line of text
+proc worse_figures {when} {
+    set worse {}
+    foreach corner $::env(CORNERS) {
+        foreach kind {setup hold} index {1 2} {
+            set before [lindex $::figures(before,$corner) $index]
+            set now [lindex $::figures($when,$corner) $index]
+            if {$now < 0 && $now < $before} {
+                lappend worse [format "%s at the %s corner is worse after the stage: %.1f ps against %.1f ps before" \
+                    $kind $corner $now $before]
+            }
+        }
+    }
+    return $worse
+}
+
+annotate [expr {$step eq "round" ? "$::env(OBJECTS_DIR)/5_4_eco_repaired.spef" : $routed_spef}]
 set ::clock_tree_built 1
 read_sdc $::env(AMM_TIMING_SDC)
 set_propagated_clock [all_clocks]
 foreach key [lsort [array names ::clock_arrival::chosen]] {
     puts "eco: [lindex [split $key ,] 0] port budgets count from [get_full_name $::clock_arrival::chosen($key)]"
 }
-set misses_before [report_figures before]
+if {$step eq "round"} {
+    set round $::env(ECO_ROUND)
+    set misses_before [read_figures_before $figures_file]
+    report_figures round$round
+    set worse [worse_figures round$round]
+    if {![llength $worse]} {
+        puts "eco: round $round: no slack below zero and below its figure before the stage, nothing repaired"
+        exit
+    }
+    foreach line $worse {
+        puts "eco: round $round: $line"
+    }
+    file copy -force $figures_file $::env(REPORTS_DIR)/5_4_eco_figures_round[expr {$round - 1}].tsv
+} else {
+    set misses_before [report_figures before]
+}
 
 # Free the rows and track the changes for an incremental global route
 remove_fillers
@@ -247,8 +315,13 @@ proc net_setup_slack {name} {
 # +5.6 to -27.6 ps. Left unset, the estimate comes from wire load models (EST-0027), and from global routes
 # repair_design stopped on a net whose loaded route missed three of its four pins (RSZ-0074). Where
 # nothing misses, the repair is left out: on R-7's slice it added 86 cells with no pin over a limit.
+# A further round repairs no slew: it repairs setup and hold alone (below), on the repaired database's
+# extraction, with the nets that its repairs build estimated from placement.
 set cap_misses [sta::max_capacitance_violation_count]
-if {$misses_before > 0 || $cap_misses > 0} {
+if {$step eq "round"} {
+    puts "eco: round $round repairs setup and hold only"
+    est::set_parasitics_src placement
+} elseif {$misses_before > 0 || $cap_misses > 0} {
     set repair_nets [missing_nets before]
     puts "eco: repairing slew and capacitance on [llength $repair_nets] nets ($misses_before slew and\
         $cap_misses capacitance misses)"
@@ -359,7 +432,7 @@ proc repair_setup {{margin 0}} {
 # its guard. The second choice takes every net over a limit on the estimate of that moment, so a net that a
 # repair of the first pass left over one is taken as well; it runs before the planned delays below, whose
 # chain it must not rebuffer.
-if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
+if {$step eq "repair" && [env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
     if {![env_var_exists_and_non_empty ECO_SLEW_CHOICE_BUFFERS]} {
         error "eco: ECO_SETUP_MARGIN is set without the slew choice (ECO_SLEW_CHOICE_BUFFERS)"
     }
@@ -378,8 +451,9 @@ if {[env_var_exists_and_non_empty ECO_SETUP_MARGIN]} {
 }
 
 # A level's own planned delays, which the loaded constraints do not time (the top's scan enable:
-# flow/amm_top/eco_scan_enable.tcl). Its cells count as added below, so they are legalized and routed.
-if {[env_var_exists_and_non_empty ECO_PLANNED_DELAY_TCL]} {
+# flow/amm_top/eco_scan_enable.tcl). Its cells count as added below, so they are legalized and routed. A
+# further round keeps those that the repair step built.
+if {$step eq "repair" && [env_var_exists_and_non_empty ECO_PLANNED_DELAY_TCL]} {
     puts "eco: planned delays from $::env(ECO_PLANNED_DELAY_TCL)"
     source $::env(ECO_PLANNED_DELAY_TCL)
 }
@@ -593,8 +667,10 @@ puts "eco: slew pins over the limit went from $misses_before to $misses_after, s
 
 # The stage may not leave setup or hold worse than the routed database that it starts from. Each corner's
 # figures on the two extractions go to 5_4_eco_figures.tsv, which scripts/check_eco_figures.py judges
-# (make check-eco-top): a slack that ends below zero and below its figure before the stage is a miss.
-set handle [open $::env(REPORTS_DIR)/5_4_eco_figures.tsv w]
+# (make check-eco-top): a slack that ends below zero and below its figure before the stage is a miss. After a
+# further round, the figures before are still those of the routed database before the stage, and the file of
+# the round before is kept as 5_4_eco_figures_roundN.tsv.
+set handle [open $figures_file w]
 puts $handle "when\tcorner\tslew_pins\tsetup_ps\thold_ps"
 foreach when {before after} {
     foreach corner $::env(CORNERS) {
@@ -603,13 +679,6 @@ foreach when {before after} {
     }
 }
 close $handle
-foreach corner $::env(CORNERS) {
-    foreach kind {setup hold} index {1 2} {
-        set before [lindex $::figures(before,$corner) $index]
-        set after [lindex $::figures(after,$corner) $index]
-        if {$after < 0 && $after < $before} {
-            puts [format "eco: %s at the %s corner is worse after the stage: %.1f ps against %.1f ps before" \
-                $kind $corner $after $before]
-        }
-    }
+foreach line [worse_figures after] {
+    puts "eco: $line"
 }
