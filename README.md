@@ -103,9 +103,10 @@ the top's synthesis on the views and `signoff run --early` of the top; and the f
 top. The top's floorplan check (`make top-floorplan-settings`) builds a scratch floorplan from the top's
 settings alone and holds it to the monitor keep-out (no cell, and no wire or via below M6) and to each port's
 edge, layers and side of the keep-out, then runs the bad settings in `tests/cases/top_floorplan/`, each of
-which must fail on its own check. The checks that do not wait for each other run side by side, in the order
-that `mk/test.checks` gives. A check that fails prints the end of its log, and the checks after it do not run
-and count as failed. The run ends with a table of the checks and their times and a line `N passed, N failed`.
+which must fail on its own check. The ECO stage's figures check (`scripts/check_eco_figures.py`) runs on
+its cases in `tests/cases/eco_figures/`, each of which must give the verdict that the case list names. The
+checks that do not wait for each other run side by side, in the order that `mk/test.checks` gives. A check
+that fails prints the end of its log, and the checks after it do not run and count as failed. The run ends with a table of the checks and their times and a line `N passed, N failed`.
 
 `CI_JOBS` sets the threads that the checks share, all cores by default, so on a shared machine you set it
 lower (`make test CI_JOBS=6`). The flow keeps its own thread counts: eight per stage, and 13 for the top's
@@ -163,7 +164,13 @@ its results were lost with the machine before they were read (runs/r17_top_eco.r
 repairs each such net by choice instead (`flow/common/eco_slew_choice.tcl`): every candidate (nothing,
 one buffer of three sizes, repair_design on the net alone, the timer-driven rebuffering) is built, timed
 and taken back, and the one with the fewest pins over 48 ps that keeps the net's setup slack is built
-again. No top has run through it yet.
+again. Commit 997e888 repairs setup to 20 ps of slack after that choice and gives every net still over a
+limit a second choice on the slack that the repair leaves; it writes each corner's slew count, setup and
+hold on the stage's extractions before and after it to `5_4_eco_figures.tsv`, which `make check-eco-top`
+judges (a slack that ends below zero and below its figure before the stage fails). Commit dcfe3ba adds a
+second round (`ECO_ROUNDS=2`, `flow/common/eco_rounds.mk`): where the extraction after the route reads such
+a slack, the stage repairs setup and hold alone on that extraction, routes and extracts again. No top has
+run through any of these yet.
 
 R-18 (runs/r18_top.rst) builds both levels again on a new machine, from commit 341644f for the slice and
 9cf5a8a for the top. Its slice signed off again with R-13's figures (SIGNOFF PASS, setup +107.66 ps, hold
