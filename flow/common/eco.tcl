@@ -522,7 +522,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # iteration: u_tracker.g_entry[4].stored_window[4]/SI, and once that net was routed again, the next flop of
 # the same column, stored_window[0]/SI). No added or resized cell lies within 6 um along the row or two
 # rows up or down from either, and the router's pin access step reported no pin without an access point, so
-# a neighbourhood of kept wires is at stake, not one net. The router names the pin only in its log, so each attempt's log is kept; the wires of every net on a
+# a neighbourhood of kept wires is at stake, not one net. The router names the pin only in its log, so each attempt's log is kept (a further round's under its own name); the wires of every net on a
 # cell within ECO_ACCESS_BOX um of the named pin's cell are destroyed and the route runs again, at most
 # ECO_ROUTE_ATTEMPTS times. Any other error, or a DRT-1231 whose pin is not found, stops the stage.
 proc destroy_near {inst box} {
@@ -558,7 +558,7 @@ proc route_changed_nets {route_args} {
     set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 3}]
     set box [expr {[info exists ::env(ECO_ACCESS_BOX)] ? $::env(ECO_ACCESS_BOX) : 10}]
     for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-        set log $::env(LOG_DIR)/5_4_eco_route_$attempt.log
+        set log $::env(LOG_DIR)/5_4_eco_[expr {$::step eq "round" ? "round${::round}_" : ""}]route_$attempt.log
         if {![catch {tee -file $log [list log_cmd detailed_route {*}$route_args]} message]} {
             puts "eco: detailed route done at attempt $attempt"
             return
