@@ -60,6 +60,8 @@ R-17   amm_top     ECO, final           -48.7 (est)  n/a        +9.6    n/a     
 R-18   amm_slice   GDS, SIGNOFF PASS    +107.7       0          +6.0    0         0     new machine; equals R-13
 R-18   amm_top     tree, stopped        -56.2 (rep)  n/a        n/a     n/a       n/a   placed +0.75; as R-16 so far
 X-2    amm_top     RTL fault, bench     n/a          n/a        n/a     n/a       n/a   credit fault; one_slice fails
+R-19   amm_slice   GDS, SIGNOFF PASS    +107.7       0          +6.0    0         0     views equal R-18's
+R-19   amm_top     detailed placement   +0.7         0          n/a     n/a       n/a   as R-16; tree not started
 =====  ==========  ===================  ===========  =========  ======  ========  ====  =========================
 
 Records: `M-1 <m1_protocol_models.rst>`_, `B-1 <b1_latency.rst>`_, `B-2 <b2_reset_gating.rst>`_,
@@ -72,4 +74,4 @@ Records: `M-1 <m1_protocol_models.rst>`_, `B-1 <b1_latency.rst>`_, `B-2 <b2_rese
 `R-12 <r12_top.rst>`_, `R-13 <r13_release.rst>`_, `R-14 <r14_top.rst>`_,
 `T-3 to T-6 <t3_top_tree_trials.rst>`_, `R-15 <r15_release.rst>`_, `V-1 <v1_slice_views.rst>`_,
 `R-16 <r16_top.rst>`_, `T-7 and R-17 <r17_top_eco.rst>`_, `R-18 <r18_top.rst>`_,
-`X-2 <x2_completion_credit.rst>`_.
+`X-2 <x2_completion_credit.rst>`_, `R-19 <r19_both.rst>`_.

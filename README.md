@@ -139,14 +139,14 @@ the original constraints. [doc/integration.rst](doc/integration.rst) says how to
 
 Closed: the specification, interface, review and integration documents; the protocol models; the RTL of
 both levels with its testbench, coverage and mutants above their bars at both levels; the slice routed to
-GDS on its 53% outline with SIGNOFF PASS (R-7, R-13 with `--record`, R-15, R-18), setup, hold, data slew and
+GDS on its 53% outline with SIGNOFF PASS (R-7, R-13 with `--record`, R-15, R-18, R-19), setup, hold, data slew and
 clock slew met at every corner and mode, 51.86% utilization and its four scan chains flushed; channels
 (11.88 um) and the top's SLVT share (8.72%) in R-3; in R-16's routed top, the sign-off deck (no judged
 marker in 416 of 2,080 windows), the routing check, the supply grid and the static drop (VDD 1.16%, VSS
 1.40%; slice and top together 1.72% against 2%), the top floorplan check on its placed and final
-databases and the rails check. CI passed 16 of 16 at commit 61339ee in 18 min 50 s on six threads, for
-its first four minutes beside a run of the top's function groups on eight; after it only records and
-documents changed.
+databases and the rails check. CI passed 17 of 17 at commit 228488e in 27 min 35 s on four threads, beside
+the slice's sign-off run and two scratch ECO trials (and at dcfe3ba in 23 min 35 s on six); after it only
+records, documents and the pending list changed.
 
 The top on the mended dispatch crossbar, R-16 (commit a1305d4, runs/r16_top.rst), is the last top that was
 laid out to the end. Before its ECO stage, read on its extraction with the slow corner alone as sign-off
@@ -175,6 +175,12 @@ run through any of these yet.
 R-18 (runs/r18_top.rst) builds both levels again on a new machine, from commit 341644f for the slice and
 9cf5a8a for the top. Its slice signed off again with R-13's figures (SIGNOFF PASS, setup +107.66 ps, hold
 +6.04 ps). Its top repeats R-16 through the stages read so far, and was stopped in its tree stage's timing repair.
+
+R-19 (runs/r19_both.rst) builds both levels again on another new machine, the slice from commit 997e888
+and its ECO stage with the file of dcfe3ba, whose slice path is unchanged. Its slice repeats R-18: the
+same ECO figures, the same four functional views to the byte (sha256), and SIGNOFF PASS again with setup
++107.66 ps and hold +6.04 ps. Its top reached detailed placement on those views (WNS +0.7 ps at the slow
+corner on placement estimates, as R-16), and its tree stage has not been run; the build goes on from there.
 The last finished layout of the top therefore stays R-16, of commit a1305d4.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
@@ -196,7 +202,7 @@ Run time: a top from synthesis to its final stage takes about seven hours on thi
 thread counts (R-16: synthesis to placement 948 s, tree stage 7,806 s, global route 6,158 s, detailed route 5,177 s at
 13 threads, ECO stage 5,636 s, final stage 642 s), and its sign-off about an hour (every check but drc
 1,615 s at nine workers, drc 3,190 s at six beside it). The slice takes two to three hours to GDS and its
-views (R-15: 8,073 s to GDS; R-18: 10,232 s beside other runs), and its sign-off run about 26 minutes at four workers. A whole build of both levels with the top's sign-off therefore does not fit one working session, and a
+views (R-15: 8,073 s to GDS; R-18: 10,232 s and R-19: 14,664 s beside other runs), and its sign-off run about 26 minutes at four workers. A whole build of both levels with the top's sign-off therefore does not fit one working session, and a
 build without the last build folder starts from the slice's synthesis.
 
 Release 1.0 has not been made. Once the top is built and signed off, `make signoff SIGNOFF_ARGS=--record`
